@@ -1,0 +1,479 @@
+=========================================
+mvpp motion-vector post-processor
+=========================================
+
+The motion-vector post-processor (mvpp) cleans the forward and backward
+motion-vector fields of an 8K frame-rate converter before they reach the
+interpolator. Vectors arrive on a 4x4-pixel block grid, one per cycle of
+``vclk`` (1.188 GHz, the 8K120 pixel rate at four pixels per clock). Each field
+passes a cost-weighted vector median and an edge-preserving smoothing filter.
+Forward vectors are then checked against the smoothed backward field and leave
+with a 2-bit confidence class.
+
+The block is flat and is implemented in ASAP7 with OpenROAD-flow-scripts. It
+contains eight ``fakeram7_256x256`` line-buffer macros and six
+``fakeram_256x64`` coarse-row macros. The consistency check (instance
+``u_consistency``) and its six macros sit on a switched supply, ``VDD_SW``,
+which the power manager turns off in low-latency game mode.
+
+Ports and registers are listed in the interface description (doc/interface.rst).
+This document gives the function, the stream protocol, the timing of every
+visible event and the physical plan.
+
+Data flow
+=========
+
+.. code-block:: text
+
+   in_data -> ingress -> median window -> median (8) -> smoothing window
+              |  ^            ^                |              ^
+              v  |            |                v              |
+          input-row buffers (IB)          median-row buffers (ML)
+
+   -> smoothing (9) -> consistency (6, VDD_SW) -> clamps -> egress -> out_data
+                    \-> alignment delay (6, VDD) ---------/
+
+Each direction has its own pair of input-row buffers and its own pair of
+median-row buffers, so the block holds two rows of input vectors and two rows of
+median output per direction. The median, smoothing and consistency pipelines
+are shared by both directions, which alternate row by row.
+
+Vector format
+=============
+
+A vector is 30 bits, in the same order in the ingress beat, the line buffers
+and the egress word.
+
+========  ==========  =======================================
+bits      field       encoding
+========  ==========  =======================================
+10:0      ``mv_x``    signed quarter-pel, -1024 to 1023
+21:11     ``mv_y``    signed quarter-pel, -1024 to 1023
+29:22     cost        unsigned match cost, lower is better
+========  ==========  =======================================
+
+The L1 distance of two vectors is ``d(a, b) = |a.x - b.x| + |a.y - b.y|``,
+from 0 to 4094.
+
+Window and edges
+================
+
+Both filters use a 3x3 window around the centre block (x, y). Its nine
+positions are numbered in a fixed order, which is also the order in which
+median candidates are taken.
+
+=====  =========  ============
+k      (dx, dy)   position
+=====  =========  ============
+0      (0, 0)     centre
+1      (0, -1)    north
+2      (-1, 0)    west
+3      (+1, 0)    east
+4      (0, +1)    south
+5      (-1, -1)   north-west
+6      (+1, -1)   north-east
+7      (-1, +1)   south-west
+8      (+1, +1)   south-east
+=====  =========  ============
+
+At the field's edges the window replicates the nearest block: position
+(x + dx, y + dy) reads block (clamp(x + dx, 0, W - 1), clamp(y + dy, 0, H - 1)),
+where W is the row length and H the field height.
+
+Vector median
+=============
+
+The median works on input vectors. Each position k of the window has a weight
+from its cost c_k and the median cost shift ``MCS``::
+
+   w_k = 16 - min(15, c_k >> MCS)                      (1 to 16)
+
+The score of candidate i is its weighted distance to the eight other
+positions::
+
+   score_i = sum over j != i of  w_j * d(v_i, v_j)     (0 to 524,032)
+
+Candidates are positions 0 to N - 1 of the window order, where N is the RTL
+parameter ``MEDIAN_CANDIDATES`` (5 to 9). The scores always sum over all eight
+other positions, whatever N is. The best candidate b has the lowest score. On
+equal scores the lower position number wins, so the centre is kept on a tie.
+
+The centre is replaced when it lies beyond a cost-scaled distance from the
+best candidate. With the median threshold ``MT`` and the centre's cost c_0::
+
+   T = (MT * (256 - c_0)) >> 8
+   replaced = (b != 0) and d(v_0, v_b) > T
+
+A replaced centre takes both the vector and the cost of candidate b. Otherwise
+the median output is the centre's vector and cost.
+
+Smoothing
+=========
+
+The smoothing filter works on the median output field, with the same window
+and edge rule. With the smoothing cost shift ``SCS`` and difference shift
+``SDS``::
+
+   a_k = 16 - min(15, c_k >> SCS)                      (1 to 16)
+   e_k = 16 - min(15, d(m_k, m_0) >> SDS)              (1 to 16)
+   w_k = a_k * e_k                                     (1 to 256)
+   S   = sum of w_k                                    (9 to 2,304)
+   NX  = sum of w_k * m_k.x
+   NY  = sum of w_k * m_k.y
+
+Each component is the weighted mean, rounded to the nearest quarter-pel with
+halves away from zero::
+
+   x = sign(NX) * floor((2 * |NX| + S) / (2 * S))
+
+and likewise y from NY. The result lies in -1024 to 1023. The smoothed cost is
+the median cost of the centre, c_0. Because the centre always has e_0 = 16,
+vectors that differ strongly from the centre get little weight, so motion edges
+survive.
+
+Consistency check
+=================
+
+The check compares each smoothed forward vector with the smoothed backward
+field at the place the forward vector points to.
+
+Coarse field
+------------
+
+The smoothed backward field is summed on a coarse grid of 16x16 pixels, that
+is 4x4 blocks. The coarse cell (X, Y) holds ``SX = sum of x`` and
+``SY = sum of y`` over blocks 4X to 4X + 3 and rows 4Y to 4Y + 3, each as a
+15-bit two's-complement number. Its average is ``(SX >>> 4, SY >>> 4)``, an
+arithmetic shift that rounds toward minus infinity.
+
+Target
+------
+
+For the forward output block (x, y) with smoothed vector (fx, fy), in
+quarter-pel, the target is::
+
+   TX = 16 * x + 8 + fx        CX = TX >>> 6
+   TY = 16 * y + 8 + fy        CY = TY >>> 6
+
+The block's own coarse row is c = y >> 2. The vector is checked only when all
+of these hold:
+
+* 0 <= CX < W / 4 and CY >= 0,
+* |CY - c| <= 2,
+* coarse row CY of the current frame is valid (see below).
+
+Otherwise its class is 0 (unchecked). A target beyond the field's last coarse
+row is never valid, so the field height needs no separate test.
+
+Class
+-----
+
+For a checked vector with the coarse average (bx, by)::
+
+   occluded = |fx + bx| + |fy + by| > OT
+
+where ``OT`` is the occlusion threshold. An occluded vector has class 1.
+Otherwise the class is 3 when the vector's cost is at or below the confidence
+cost ``CC``, and 2 when it is above. Backward vectors always have class 0.
+
+========  ===================================
+class     meaning
+========  ===================================
+0         unchecked (also every backward vector and every clamped vector)
+1         occluded
+2         consistent
+3         consistent, with cost at or below ``CC``
+========  ===================================
+
+Coarse-row buffers and validity
+-------------------------------
+
+Six ``fakeram_256x64`` macros each hold one coarse row, as 240 words of two
+coarse cells (2 x 2 x 15 bits). Coarse row Y is held by macro Y mod 6. While
+forward output row s (c = s >> 2) is checked, the six buffers hold coarse rows
+c - 2 to c + 2 and coarse row c + 3, which the backward row of the same
+block-row period is filling. A fetch therefore never meets a write on one macro.
+
+A coarse row is filled by its four backward output rows. The first of them,
+row 4Y, writes each word plainly. Rows 4Y + 1 to 4Y + 3 read the word, add their
+four blocks per cell and write it back. Coarse row Y becomes valid when the last
+word of row 4Y + 3 is written, provided that all four rows were averaged after
+the region's reset last ended, starting with the plain write of the first word
+of row 4Y. A coarse row whose fill began before or during the reset stays
+invalid until it is filled again, because a read-modify-write onto a word that
+held an unknown value while the region was off gives an unknown value. The
+first block of a backward field (output row 0, column 0) marks every other
+coarse row invalid, so no fetch reads the previous frame.
+
+Stream protocol
+===============
+
+Beats
+-----
+
+The ingress takes one 40-bit beat per cycle when ``in_valid`` is high. There
+is no backpressure. Bit 39 selects a vector beat (0) or a configuration beat
+(1).
+
+========  =========================================================
+bits      vector beat
+========  =========================================================
+29:0      vector and cost
+34:30     row index modulo 32
+35        first block of the row
+36        last row of the field
+37        first row of the field
+38        direction (0 backward, 1 forward)
+========  =========================================================
+
+========  =========================================================
+bits      configuration beat
+========  =========================================================
+31:0      data, right-aligned
+38:32     register address
+========  =========================================================
+
+Rows and fields
+---------------
+
+Rows arrive whole, one direction at a time, in column order, with idle cycles
+allowed between beats. A row is W beats long. Its first beat carries bit 35;
+bits 30 to 38 of that first beat define the row, and the same bits of later
+beats of the row are not read. The row index is checked against the block's own
+row count.
+
+A field is a sequence of rows of one direction, from a row with bit 37 (row 0)
+to a row with bit 36 (row H - 1). Field heights H are multiples of 4 from 16 to
+1,080. A frame is one backward field and one forward field. The backward field
+leads: backward row r + 12 and forward row r are sent in the same block-row
+period, in either order, so backward rows 0 to 11 are sent before forward row 0.
+The next frame's backward field starts only after the forward field, including
+its flush rows, has ended. The consistency result is specified only for streams
+that keep this order. A frame starts with the first row of a backward field.
+
+Flushes and required idle time
+------------------------------
+
+Both filters need the block to the right and the row below. The block
+therefore flushes each row and each field itself, in cycles that the source
+must leave idle.
+
+* After the last beat of a row, in cycle t, the next two cycles (t + 1 and
+  t + 2) are the row's flush cycles. The next beat may come in cycle t + 3.
+* After the last row of a field, the two flush cycles are followed at once by
+  two flush rows, each of W slots and two flush cycles, in cycles t + 3 to
+  t + 2W + 6. The next beat may come in cycle t + 2W + 7.
+
+A beat in a required idle cycle is a protocol error. Output row y of a field
+is produced while input row y + 2 arrives, so flush row 1 produces output row
+H - 2 and flush row 2 produces output row H - 1.
+
+With W = 1,920 a row takes 1,922 cycles, so a block-row period with both
+fields' rows takes 3,844 cycles, and the densest period with a field end (one
+row, two flush rows and the other field's row) takes 7,688 cycles. Both fit
+the 8,800-cycle period of 8K at 120 frames per second.
+
+Settings
+--------
+
+Configuration beats write shadow registers. The row length takes effect at the
+next frame: the first beat of a backward field's first row loads it. The
+other settings take effect at the next input row.
+
+At the first beat of every input row, the block copies the shadow registers and
+the frame's row length into the next of three setting banks, and the row's slots
+carry the bank number through the pipeline. Each unit reads the bank of the slot
+it is working on, so every output row is processed with one set of settings,
+whatever is written while its last outputs are still in the pipeline. The two
+flush rows of a field use the bank of the field's last input row, so a
+configuration beat sent during a field-end flush takes effect at the next input
+row. Three banks are needed because with W = 16 a row's last slot is still in
+the pipeline when the second row after it starts.
+
+Protocol errors
+---------------
+
+Each of the following sets the sticky ``out_error``, which only ``rst_n``
+clears. The block then goes on as stated.
+
+=====  ===============================================================  ==============================
+code   condition                                                        what the block does
+=====  ===============================================================  ==============================
+P1     any beat in a required idle cycle                                drops the beat
+P2     configuration beat while a row is open                           drops the beat
+P3     vector beat without bit 35 while no row is open                  drops the beat
+P4     vector beat with bit 35 while a row is open                      drops the beat
+P5     configuration beat to an undefined address, or with data         drops the beat
+       outside the register's legal range
+P6     row index differs from the block's row count modulo 32           takes its own count
+P7     first row (bit 37) while a field of that direction is open,      starts the new field
+       or a backward first row while a forward field is open
+P8     first beat of a row of a direction with no open field, without   takes the row as row 0
+       bit 37
+P9     last row (bit 36) on a row that leaves the field height not a    ignores bit 36; the field
+       multiple of 4 or below 16                                         goes on
+P10    a field row beyond 1,080                                         processes the row
+=====  ===============================================================  ==============================
+
+A row is open from its first beat to its W-th beat.
+
+Egress
+======
+
+Every input slot of rows 2 to H + 1 and columns 2 to W + 1 (flush slots
+included) produces one output, in input order, for output block
+(x - 2, y - 2). The egress word ``out_data[40:0]``, qualified by
+``out_valid``:
+
+========  =========================================================
+bits      field
+========  =========================================================
+29:0      smoothed vector and cost
+31:30     class
+36:32     output row index modulo 32
+37        first block of the row
+38        last row of the field
+39        first row of the field
+40        direction
+========  =========================================================
+
+The tags describe the output block and have the meaning of the ingress tags.
+
+Latency
+=======
+
+The latency is counted from the input beat that completes an output's
+smoothing window, input (x + 2, y + 2) for output (x, y), or from the flush
+slot that stands for it, to the output. A beat with ``in_valid`` high in cycle
+t gives its output with ``out_valid`` high in cycle t + 27, through 27 register
+stages. A flush slot stands in the cycle in which the ingress generates it. The
+latency is fixed, and the same in both functional modes. The stages are:
+
+=================  ======
+unit               stages
+=================  ======
+ingress            1
+median window      1
+median             8
+smoothing window   1
+smoothing          9
+consistency        6
+egress             1
+total              27
+=================  ======
+
+The vector lane runs beside the consistency stages in an alignment delay on
+VDD, and meets the class at the egress register. The class lane passes the same
+registers whether the region is on or clamped.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+=========  ==============================  ===================
+clock      period                          source
+=========  ==============================  ===================
+vclk       841.7 ps (1.188 GHz)            port ``vclk``
+pm_clk     20 ns, asynchronous to vclk     port ``pm_clk``
+scan       10 ns on both clock ports       tester
+=========  ==============================  ===================
+
+No flip-flop has an asynchronous reset, because ASAP7's scan flip-flops have
+none. ``rst_n`` and ``pm_rst_n`` pass two flip-flops of their own domain and are
+used as synchronous resets. Every crossing between the domains is a two-flop
+synchronizer behind the wrapper ``mvpp_sync``.
+
+Resets
+------
+
+The vclk domain is in reset while its synchronized reset is active: it is
+released at the second rising edge of ``vclk`` at which ``rst_n`` is sampled
+high, and the first beat that can be accepted is the one sampled at the third.
+Beats before it are ignored. The pm_clk domain follows the same rule with
+``pm_rst_n`` and ``pm_clk``.
+
+=================  ==========================================================
+reset alone        effect
+=================  ==========================================================
+``rst_n``          Every vclk register takes its reset value: settings return
+                   to their reset values, no row or field is open, the pipeline
+                   is emptied (``out_valid`` low), ``out_error`` is cleared, the
+                   clamps close and the region is held in reset with every
+                   coarse row invalid. The isolation and domain-reset requests
+                   read as requested until the synchronizers carry the pm_clk
+                   registers' values again, so the clamps open only once a low
+                   ``pm_iso`` has been sampled after the reset. The source must
+                   start a new frame.
+``pm_rst_n``       The pm_clk registers request isolation and the domain reset,
+                   and ``pm_iso_ack`` and ``pm_sw_rst_ack`` read 1 and 0. The
+                   vclk domain applies both requests as below: the region is
+                   reset, its coarse rows become invalid, and isolation is taken
+                   at the next row start or at once when the block is empty.
+                   After the reset the pm_clk registers sample the ports again.
+``pm_sw_rst_n``    The region is held in reset while the synchronized request
+                   is low. Its class output is 0 while in reset. Vectors,
+                   costs and tags are not affected. Coarse rows refill as
+                   stated above, so forward vectors are unchecked until the
+                   rows that they target are valid again.
+=================  ==========================================================
+
+Power-manager port
+------------------
+
+``pm_iso`` and ``pm_sw_rst_n`` are sampled by pm_clk registers, which reset to
+isolation requested (1) and domain reset requested (0). Each request passes a
+synchronizer into vclk, whose flip-flops reset to the same requested values.
+
+The domain reset is applied as soon as it arrives in vclk. Isolation is applied
+at a row boundary. At the first slot of every input row and flush row the
+synchronized ``pm_iso`` is copied into the row's slots; the clamp enable takes
+that value when the row's first output reaches the clamps. An input row that
+produces no output (rows 0 and 1 of a field) changes nothing. The clamps
+therefore switch exactly between two output rows. When no row or flush is open
+at the ingress and no slot is in any stage from the ingress to the egress
+register, the clamp enable takes the synchronized request at once, so an idle
+stream never stalls the power manager.
+
+``pm_iso_ack`` is the clamp enable and ``pm_sw_rst_ack`` is the applied
+``pm_sw_rst_n`` (1 when the region runs), each passed back through a pm_clk
+synchronizer.
+
+The power manager must keep a four-phase handshake on each request: after it
+changes ``pm_iso`` or ``pm_sw_rst_n`` it waits until the matching
+acknowledge shows the new value before it changes that request again.
+Without this, a fast re-entry could read an old acknowledge and switch the
+supply off with the clamps open.
+
+Entering game mode:
+
+#. ``pm_iso`` high, then wait for ``pm_iso_ack`` high.
+#. ``pm_sw_rst_n`` low, then wait for ``pm_sw_rst_ack`` low.
+#. VDD_SW off.
+
+Leaving game mode:
+
+#. VDD_SW on and settled.
+#. ``pm_sw_rst_n`` high, then wait for ``pm_sw_rst_ack`` high.
+#. ``pm_iso`` low, then wait for ``pm_iso_ack`` low.
+
+Configuration registers stay on VDD, so nothing is reloaded after power-up.
+
+Modes
+-----
+
+==============  =============  ===========  =====================  =======================
+mode            ``scan_mode``  ``scan_en``  isolation              clocks
+==============  =============  ===========  =====================  =======================
+func_on         0              0            free, timed            vclk, pm_clk
+func_off        0              0            clamp enable held 1    vclk, pm_clk
+scan_capture    1              0            open through           vclk, pm_clk at speed
+                                            ``scan_mode``
+scan_shift      1              1            open through           both at 10 ns
+                                            ``scan_mode``
+==============  =============  ===========  =====================  =======================
+
+The clamp wrapper gates the clamp enable with ``scan_mode``, so the clamps are
+open in both scan modes even though the clamp-enable register shifts with its
+chain.
