@@ -159,7 +159,7 @@ The block's own coarse row is c = y >> 2. The vector is checked only when all
 of these hold:
 
 * 0 <= CX < W / 4 and CY >= 0,
-* |CY - c| <= 2,
+* ``|CY - c| <= 2``,
 * coarse row CY of the current frame is valid (see below).
 
 Otherwise its class is 0 (unchecked). A target beyond the field's last coarse
@@ -477,3 +477,117 @@ scan_shift      1              1            open through           both at 10 ns
 The clamp wrapper gates the clamp enable with ``scan_mode``, so the clamps are
 open in both scan modes even though the clamp-enable register shifts with its
 chain.
+
+Power intent
+============
+
+``VDD_SW`` feeds ``u_consistency`` and its six macros, which are placed in an
+exclusive fence with their own grid. ``VDD`` (the same voltage) and ``VSS``
+stay up. The clamps are gates on VDD, outside the fence, at every region
+output: the 2-bit class and the region's scan output. Each clamp forces its
+output to 0, which is class 0 (unchecked) and a quiet scan output. Their enable
+comes from the clamp-enable register of the power-manager interface, gated with
+``scan_mode``. Every input of the region comes from VDD logic, so no clamp is
+needed on the way in.
+
+The UPF hand-off view declares the two domains, the supply nets and the
+isolation strategy with the clamps' enable. Cells that the flow adds between
+region cells (repair buffers, clock buffers) belong to the region and are
+placed inside the fence on VDD_SW.
+
+Design for test
+===============
+
+Every flip-flop is replaced by a scan flip-flop of ASAP7 (SDFH, which has only
+an inverted output, so chains invert) after synthesis, and stitched by location
+into eight chains. No chain crosses a power or clock domain, and no chain ends
+on the first stage of a synchronizer.
+
+=======  =========  =======  =====================================
+chain    domain     clock    scan ports
+=======  =========  =======  =====================================
+0 to 5   VDD        vclk     ``scan_in[5:0]``, ``scan_out[5:0]``
+6        VDD_SW     vclk     ``scan_in[6]``, ``scan_out[6]`` through its clamp
+7        VDD        pm_clk   ``scan_in[7]``, ``scan_out[7]``
+=======  =========  =======  =====================================
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the wrapper
+``mvpp_clock_gate``, with the test enable on ``scan_en``. Each large unit gates
+its wide pipeline registers with one enable that is true whenever the unit holds
+a slot, so gating never changes the function. The macros are not scanned.
+
+Floorplan
+=========
+
+.. code-block:: text
+
+    north +--------------------------------------------------+-----------------+
+          | [IB b]|ch|[IB b]   | [ML b]|ch|[ML b]            | region (fence)  |
+          |                                                  | [C]|ch|[C]  x3  |
+    west  | ingress, median window and distances,            |  clamps (VDD)   |
+    in_*  |   scores, argmin, smoothing window and sums ------> smoothing tail  | east
+          | [IB f]|ch|[IB f]   | [ML f]|ch|[ML f]            | delay, egress   | out_*
+    south +------------- pm_*, vclk, rst_n, scan_* ----------+-----------------+
+
+The eight tall macros (33.25 x 84 um, pins on M4 along one vertical edge) are
+grouped by stage. The input-row pairs (IB) sit at the west end, the backward
+pair in the north band and the forward pair in the south band, around the
+median window. The median-row pairs (ML) sit in the middle, around the
+smoothing window. Each pair is mirrored so that both macros face a channel of
+about 14 um that holds their pin registers, prefetch and write assembly, so only
+the 40-bit ingress beat and the 30-bit median output travel far. Macros sit
+flush with the core edge, since rows shorter than 14 um beside a macro get no
+tap cell.
+
+The region occupies the north part of the east column. Its six coarse-row
+macros (16.72 x 42 um) stand in two mirrored columns of three, facing a 15 um
+channel that holds the region's logic. The south part of the east column is on
+VDD and holds the smoothing's last stages, the alignment delay, the clamps
+along the fence's south edge and the egress registers at the east edge. Signals
+cross the macros on M5 to M7, which the macros do not block.
+
+Utilization is the area of standard cells other than fill and decap over the
+core area less the macros' footprints. The outline is close to square at 53%
+by that measure, and every zone of the floorplan stays at or below 65% at
+placement. The zone table with measured areas is kept in the run records.
+
+Power grid
+==========
+
+M1 and M2 follow the rows. M5 and M6 strap the logic and reach the macros' M4
+pins. M8 and M9 form the mesh that the bumps feed. Signals stay on M1 to M7.
+Bumps sit on a 45 um grid, VDD and VSS in a checkerboard. The grid is placed so
+that one bump column runs along the fence's centre line, and the sites over the
+region carry VDD_SW (three for a 132 um fence). Over the region, M8 and M9
+carry both VDD_SW straps that drop into the region and VDD straps that pass
+over it without vias. The region's rails are cut from the VDD rails at the
+fence. VSS is shared and joined in metal.
+
+Main sizes and margins
+======================
+
+================================  ======================================================  ================
+item                              derivation                                              value
+================================  ======================================================  ================
+block-row period                  3,840 vectors at one per cycle, against a period of     3,844 cycles
+                                  four lines of 8,800 pixels (7,680 active) at four       (44% of 8,800)
+                                  pixels per clock, 8,800 cycles
+densest period                    row, two flush rows and the other field's row,          7,688 cycles
+                                  4 x (1,920 + 2)                                         (87% of 8,800)
+line-buffer word                  8 lanes x 30 bits of 256, 240 words for 1,920           240 bits
+                                  blocks
+coarse-row word                   2 cells x 2 sums x 15 bits, 240 words for 480           60 bits
+                                  coarse columns
+coarse sum                        16 x [-1,024, 1,023]                                    15 bits
+median score                      8 x 16 x 4,094 = 524,032                                19 bits
+smoothing weight sum              9 x 256                                                 12 bits
+smoothing numerator               2,304 x 1,024                                           23 bits
+logic per stage                   841.7 ps less 25 ps uncertainty, 5% derate,             about 650 ps
+                                  clock-to-output and setup
+macro stage                       218 ps clock-to-output and 50 ps setup, both            registered at
+                                  derated 10%                                             the pins
+latency                           27 stages against a limit of 30                         3 cycles
+crossing bound                    800 ps against the limit of 840 ps                      40 ps
+static IR drop                    3% at 1.25 times the workload's power                   2.4% at the
+                                                                                          workload
+================================  ======================================================  ================
