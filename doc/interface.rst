@@ -97,14 +97,15 @@ Meeting requests
 requests                                      outcome
 ============================================  ===================================================
 configuration beat and row start              A configuration beat is legal only while no row is
-                                              open and outside required idle cycles, so it never
-                                              meets a row's first beat in one cycle. A beat
+                                              open, so it never meets a row's first beat in one
+                                              cycle. A beat
                                               accepted before a row's first beat is in that row's
                                               setting bank. A beat after it is in the next row's
                                               bank. Rows already in the pipeline keep their bank.
-configuration beat and field-end flush        The beat falls in required idle time (P1) and is
-                                              dropped. Settings written before the last input
-                                              row's first beat are used by both flush rows.
+configuration beat and field-end flush        The beat is legal and writes the shadow register.
+                                              Both flush rows keep the bank of the field's last
+                                              input row, and the new value takes effect at the
+                                              next input row.
 row length write and frame start              The write goes to the shadow register. The first
                                               beat of the next backward first row loads it, and
                                               rows in flight keep the length of their bank.

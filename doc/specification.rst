@@ -264,7 +264,8 @@ must leave idle.
   two flush rows, each of W slots and two flush cycles, in cycles t + 3 to
   t + 2W + 6. The next beat may come in cycle t + 2W + 7.
 
-A beat in a required idle cycle is a protocol error. Output row y of a field
+A vector beat in a required idle cycle is a protocol error. Configuration
+beats may be sent in these cycles, because they make no slot. Output row y of a field
 is produced while input row y + 2 arrives, so flush row 1 produces output row
 H - 2 and flush row 2 produces output row H - 1.
 
@@ -299,7 +300,7 @@ clears. The block then goes on as stated.
 =====  ===============================================================  ==============================
 code   condition                                                        what the block does
 =====  ===============================================================  ==============================
-P1     any beat in a required idle cycle                                drops the beat
+P1     vector beat in a required idle cycle                             drops the beat
 P2     configuration beat while a row is open                           drops the beat
 P3     vector beat without bit 35 while no row is open                  drops the beat
 P4     vector beat with bit 35 while a row is open                      drops the beat
@@ -315,7 +316,9 @@ P9     last row (bit 36) on a row that leaves the field height not a    ignores 
 P10    a field row beyond 1,080                                         processes the row
 =====  ===============================================================  ==============================
 
-A row is open from its first beat to its W-th beat.
+A row is open from its first beat to its W-th beat. ``out_error`` rises at
+the latest in cycle t + 2 for an offending beat in cycle t. A backward field
+that P8 opens is a frame start, like one opened by bit 37.
 
 Egress
 ======
@@ -413,10 +416,14 @@ reset alone        effect
                    at the next row start or at once when the block is empty.
                    After the reset the pm_clk registers sample the ports again.
 ``pm_sw_rst_n``    The region is held in reset while the synchronized request
-                   is low. Its class output is 0 while in reset. Vectors,
-                   costs and tags are not affected. Coarse rows refill as
-                   stated above, so forward vectors are unchecked until the
-                   rows that they target are valid again.
+                   is low. Every slot that is in the consistency stages during
+                   a reset cycle leaves with class 0. Vectors, costs and tags
+                   are not affected. Coarse rows refill as stated above, so
+                   forward vectors are unchecked until the rows that they
+                   target are valid again. Because the request crosses an
+                   asynchronous boundary, a release within two cycles of the
+                   first block of row 4Y leaves open whether coarse row Y
+                   becomes valid.
 =================  ==========================================================
 
 Power-manager port
@@ -438,7 +445,8 @@ stream never stalls the power manager.
 
 ``pm_iso_ack`` is the clamp enable and ``pm_sw_rst_ack`` is the applied
 ``pm_sw_rst_n`` (1 when the region runs), each passed back through a pm_clk
-synchronizer.
+synchronizer. ``pm_sw_rst_ack`` also reads 0 while ``rst_n`` holds the region
+in reset.
 
 The power manager must keep a four-phase handshake on each request: after it
 changes ``pm_iso`` or ``pm_sw_rst_n`` it waits until the matching

@@ -1,0 +1,135 @@
+module mvpp_line_buffer
+  import mvpp_pkg::*;
+#(
+  parameter logic DIR = 1'b0,
+  parameter int   COLUMN_OFFSET = 0
+) (
+  input  logic      clk,
+  input  logic      reset,
+  input  logic      scan_en,
+  // verilator lint_off UNUSEDSIGNAL
+  input  tag_t      tag,
+  // verilator lint_on UNUSEDSIGNAL
+  input  vector_t   data,
+  input  settings_t banks [BANKS],
+  output vector_t   above2,
+  output vector_t   above1
+);
+
+  localparam logic [10:0] OFFSET = 11'(COLUMN_OFFSET);
+
+  // verilator lint_off UNUSEDSIGNAL
+  settings_t    settings;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [10:0]  row_length;
+  logic [10:0]  position;
+  logic [7:0]   word;
+  logic [2:0]   lane;
+  logic [7:0]   last_word;
+  logic         active;
+  logic         in_row;
+  logic         read;
+  logic         write;
+  logic [7:0]   read_address;
+  logic [7:0]   address;
+  logic         newer;
+  logic         assembly_clk;
+  vector_t      assembly [7];
+  logic [255:0] write_data;
+  logic [255:0] read_data [2];
+  vector_t      saved6 [2];
+  vector_t      saved7 [2];
+  vector_t      lane_value [2];
+
+  // slot position
+  assign settings = (tag.bank == 2'd2) ? banks[2] : (tag.bank == 2'd1) ? banks[1] : banks[0];
+  assign row_length = settings.row_length;
+
+  assign position = tag.x - OFFSET;
+  assign word = position[10:3];
+  assign lane = position[2:0];
+  assign last_word = row_length[10:3] - 8'd1;
+  assign active = tag.valid & (tag.dir == DIR);
+  assign in_row = active & (position < row_length);
+
+  // access schedule
+  // Both macros are read at lane 5 for the next word, which after the last word is
+  // word 0 of the next row, and the older macro is written at lane 7. Lanes 6 and 7
+  // are served from saved copies because the read changes the held data before them.
+  assign read = in_row & (lane == 3'd5);
+  assign write = in_row & (lane == 3'd7);
+  assign read_address = (word == last_word) ? 8'd0 : word + 8'd1;
+  assign address = write ? word : read_address;
+
+  // row roles, swapped after the last word of every row is written
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      newer <= 1'b0;
+    end else if (write && word == last_word) begin
+      newer <= ~newer;
+    end
+  end
+
+  // write assembly
+  mvpp_clock_gate u_assembly_gate (
+    .clk       (clk),
+    .enable    (active),
+    .scan_en   (scan_en),
+    .gated_clk (assembly_clk)
+  );
+
+  always_ff @(posedge assembly_clk) begin
+    assembly[6] <= data;
+    for (int k = 0; k < 6; k++) begin
+      assembly[k] <= assembly[k + 1];
+    end
+  end
+
+  assign write_data = {16'd0, data, assembly[6], assembly[5], assembly[4], assembly[3], assembly[2], assembly[1], assembly[0]};
+
+  // row memories
+  mvpp_sram_256x256 u_ram0 (
+    .clk        (clk),
+    .read       (read),
+    .write      (write & newer),
+    .address    (address),
+    .write_data (write_data),
+    .read_data  (read_data[0])
+  );
+
+  mvpp_sram_256x256 u_ram1 (
+    .clk        (clk),
+    .read       (read),
+    .write      (write & ~newer),
+    .address    (address),
+    .write_data (write_data),
+    .read_data  (read_data[1])
+  );
+
+  // lanes 6 and 7 of the current word
+  always_ff @(posedge clk) begin
+    if (read) begin
+      for (int m = 0; m < 2; m++) begin
+        saved6[m] <= read_data[m][209:180];
+        saved7[m] <= read_data[m][239:210];
+      end
+    end
+  end
+
+  // lane select
+  for (genvar m = 0; m < 2; m++) begin : g_lane
+    vector_t lanes [8];
+
+    for (genvar k = 0; k < 6; k++) begin : g_held
+      assign lanes[k] = read_data[m][30 * k +: 30];
+    end
+
+    assign lanes[6] = saved6[m];
+    assign lanes[7] = saved7[m];
+    assign lane_value[m] = lanes[lane];
+  end
+
+  assign above1 = newer ? lane_value[1] : lane_value[0];
+  assign above2 = newer ? lane_value[0] : lane_value[1];
+
+endmodule
