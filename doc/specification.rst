@@ -348,7 +348,7 @@ Latency
 The latency is counted from the input beat that completes an output's
 smoothing window, input (x + 2, y + 2) for output (x, y), or from the flush
 slot that stands for it, to the output. A beat with ``in_valid`` high in cycle
-t gives its output with ``out_valid`` high in cycle t + 27, through 27 register
+t gives its output with ``out_valid`` high in cycle t + 29, through 29 register
 stages. A flush slot stands in the cycle in which the ingress generates it. The
 latency is fixed, and the same in both functional modes. The stages are:
 
@@ -359,10 +359,10 @@ ingress            1
 median window      1
 median             8
 smoothing window   1
-smoothing          9
+smoothing          11
 consistency        6
 egress             1
-total              27
+total              29
 =================  ======
 
 The vector lane runs beside the consistency stages in an alignment delay on
@@ -594,7 +594,7 @@ logic per stage                   841.7 ps less 25 ps uncertainty, 5% derate,   
                                   clock-to-output and setup
 macro stage                       218 ps clock-to-output and 50 ps setup, both            registered at
                                   derated 10%                                             the pins
-latency                           27 stages against a limit of 30                         3 cycles
+latency                           29 stages against a limit of 30                         1 cycle 
 crossing bound                    800 ps against the limit of 840 ps                      40 ps
 static IR drop                    3% at 1.25 times the workload's power                   2.4% at the
                                                                                           workload
