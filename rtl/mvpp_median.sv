@@ -18,6 +18,7 @@ module mvpp_median
   localparam int POSITIONS = 9;
   localparam int OTHERS = POSITIONS - 1;
   localparam int WEIGHT_ROWS = 4 * OTHERS;
+  localparam int PARTIAL_ROWS = 5;
   localparam int GROUPS = (MEDIAN_CANDIDATES + 2) / 3;
 
   // window order: centre, north, west, east, south, north-west, north-east, south-west, south-east
@@ -124,17 +125,23 @@ module mvpp_median
     end
   end
 
-  // S3 distances, weights and threshold product
+  // S3 component differences, weights and threshold product
   logic [2:0]  median_cost_shift;
   logic [11:0] median_threshold;
   vector_t     position [POSITIONS];
   logic [4:0]  weight_next [POSITIONS];
-  logic [11:0] distance_next [PAIRS];
+  logic [10:0] magnitude_x_next [PAIRS];
+  logic [10:0] magnitude_y_next [PAIRS];
+  logic        negative_x_next [PAIRS];
+  logic        negative_y_next [PAIRS];
   logic [19:0] threshold_rows [9];
   logic [19:0] threshold_next [2];
 
   logic [4:0]  weight_s3 [POSITIONS];
-  logic [11:0] distance_s3 [PAIRS];
+  logic [10:0] magnitude_x_s3 [PAIRS];
+  logic [10:0] magnitude_y_s3 [PAIRS];
+  logic        negative_x_s3 [PAIRS];
+  logic        negative_y_s3 [PAIRS];
   logic [19:0] threshold_s3 [2];
   vector_t     candidate_s3 [MEDIAN_CANDIDATES];
 
@@ -153,12 +160,20 @@ module mvpp_median
 
   for (genvar first = 0; first < MEDIAN_CANDIDATES; first++) begin : g_first
     for (genvar second = first + 1; second < POSITIONS; second++) begin : g_second
-      mvpp_median_distance u_distance (
-        .first_x (position[first].mv_x),
-        .first_y (position[first].mv_y),
-        .second_x(position[second].mv_x),
-        .second_y(position[second].mv_y),
-        .distance(distance_next[pair_of(first, second)])
+      localparam int PAIR = pair_of(first, second);
+
+      mvpp_median_difference u_difference_x (
+        .first    (position[first].mv_x),
+        .second   (position[second].mv_x),
+        .magnitude(magnitude_x_next[PAIR]),
+        .negative (negative_x_next[PAIR])
+      );
+
+      mvpp_median_difference u_difference_y (
+        .first    (position[first].mv_y),
+        .second   (position[second].mv_y),
+        .magnitude(magnitude_y_next[PAIR]),
+        .negative (negative_y_next[PAIR])
       );
     end
   end
@@ -181,22 +196,58 @@ module mvpp_median
 
   always_ff @(posedge stage_clock[3]) begin
     weight_s3 <= weight_next;
-    distance_s3 <= distance_next;
+    magnitude_x_s3 <= magnitude_x_next;
+    magnitude_y_s3 <= magnitude_y_next;
+    negative_x_s3 <= negative_x_next;
+    negative_y_s3 <= negative_y_next;
     threshold_s3 <= threshold_next;
     for (int candidate = 0; candidate < MEDIAN_CANDIDATES; candidate++) begin
       candidate_s3[candidate] <= position[candidate];
     end
   end
 
-  // S4 weighted distances in carry-save form, threshold
-  // A weight of 16 has no other bit set, so its row shares the row of bit 3.
-  logic [18:0] partial_next [MEDIAN_CANDIDATES][4];
+  // S4 distances and threshold
+  logic [11:0] distance_next [PAIRS];
   logic [19:0] threshold_sum;
 
-  logic [18:0] partial_s4 [MEDIAN_CANDIDATES][4];
+  logic [4:0]  weight_s4 [POSITIONS];
+  logic [11:0] distance_s4 [PAIRS];
   logic [11:0] threshold_s4;
-  logic [11:0] centre_distance_s4 [MEDIAN_CANDIDATES-1];
   vector_t     candidate_s4 [MEDIAN_CANDIDATES];
+
+  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_distance
+    mvpp_median_distance u_distance (
+      .magnitude_x(magnitude_x_s3[pair]),
+      .negative_x (negative_x_s3[pair]),
+      .magnitude_y(magnitude_y_s3[pair]),
+      .negative_y (negative_y_s3[pair]),
+      .distance   (distance_next[pair])
+    );
+  end
+
+  mvpp_median_adder #(
+    .WIDTH(20)
+  ) u_threshold_adder (
+    .first   (threshold_s3[0]),
+    .second  (threshold_s3[1]),
+    .carry_in(1'b0),
+    .sum     (threshold_sum)
+  );
+
+  always_ff @(posedge stage_clock[4]) begin
+    weight_s4 <= weight_s3;
+    distance_s4 <= distance_next;
+    threshold_s4 <= threshold_sum[19:8];
+    candidate_s4 <= candidate_s3;
+  end
+
+  // S5 weighted distances down to five rows, replacement test and the outcome of each candidate
+  // A weight of 16 has no other bit set, so its row shares the row of bit 3.
+  logic [18:0] partial_next [MEDIAN_CANDIDATES][PARTIAL_ROWS];
+  vector_t     outcome_next [MEDIAN_CANDIDATES];
+
+  logic [18:0] partial_s5 [MEDIAN_CANDIDATES][PARTIAL_ROWS];
+  vector_t     outcome_s5 [MEDIAN_CANDIDATES];
 
   for (genvar candidate = 0; candidate < MEDIAN_CANDIDATES; candidate++) begin : g_weighted
     logic [18:0] rows [WEIGHT_ROWS];
@@ -207,8 +258,8 @@ module mvpp_median
       logic [11:0] distance;
       logic [4:0]  weight;
 
-      assign distance = distance_s3[pair_of(candidate, OTHER)];
-      assign weight = weight_s3[OTHER];
+      assign distance = distance_s4[pair_of(candidate, OTHER)];
+      assign weight = weight_s4[OTHER];
       assign rows[4 * number] = {7'd0, distance & {12{weight[0]}}};
       assign rows[4 * number + 1] = {6'd0, distance & {12{weight[1]}}, 1'b0};
       assign rows[4 * number + 2] = {5'd0, distance & {12{weight[2]}}, 2'b0};
@@ -218,66 +269,84 @@ module mvpp_median
     mvpp_median_compressor #(
       .ROWS       (WEIGHT_ROWS),
       .WIDTH      (19),
-      .RESULT_ROWS(4)
+      .RESULT_ROWS(PARTIAL_ROWS)
     ) u_compressor (
       .rows  (rows),
       .result(partial_next[candidate])
     );
-  end
-
-  assign threshold_sum = threshold_s3[0] + threshold_s3[1];
-
-  always_ff @(posedge stage_clock[4]) begin
-    partial_s4 <= partial_next;
-    threshold_s4 <= 12'(threshold_sum >> 8);
-    for (int candidate = 1; candidate < MEDIAN_CANDIDATES; candidate++) begin
-      centre_distance_s4[candidate - 1] <= distance_s3[pair_of(0, candidate)];
-    end
-    candidate_s4 <= candidate_s3;
-  end
-
-  // S5 scores, replacement test and the outcome of each candidate
-  logic [18:0] score_next [MEDIAN_CANDIDATES];
-  vector_t     outcome_next [MEDIAN_CANDIDATES];
-
-  logic [18:0] score_s5 [MEDIAN_CANDIDATES];
-  vector_t     outcome_s5 [MEDIAN_CANDIDATES];
-
-  for (genvar candidate = 0; candidate < MEDIAN_CANDIDATES; candidate++) begin : g_score
-    logic [18:0] sum [2];
-
-    mvpp_median_compressor #(
-      .ROWS       (4),
-      .WIDTH      (19),
-      .RESULT_ROWS(2)
-    ) u_compressor (
-      .rows  (partial_s4[candidate]),
-      .result(sum)
-    );
-
-    assign score_next[candidate] = sum[0] + sum[1];
 
     if (candidate == 0) begin : g_centre
       assign outcome_next[candidate] = candidate_s4[0];
-    end else begin : g_other
+    end else begin : g_replace
       logic replace;
 
-      assign replace = centre_distance_s4[candidate - 1] > threshold_s4;
+      mvpp_median_less #(
+        .WIDTH(12)
+      ) u_less (
+        .first (threshold_s4),
+        .second(distance_s4[pair_of(0, candidate)]),
+        .less  (replace)
+      );
+
       assign outcome_next[candidate] = replace ? candidate_s4[candidate] : candidate_s4[0];
     end
   end
 
   always_ff @(posedge stage_clock[5]) begin
-    score_s5 <= score_next;
+    partial_s5 <= partial_next;
     outcome_s5 <= outcome_next;
   end
 
-  // S6 lowest score of each group of three
+  // S6 two rows per score
+  logic [18:0] sum_next [MEDIAN_CANDIDATES][2];
+
+  logic [18:0] sum_s6 [MEDIAN_CANDIDATES][2];
+  vector_t     outcome_s6 [MEDIAN_CANDIDATES];
+
+  for (genvar candidate = 0; candidate < MEDIAN_CANDIDATES; candidate++) begin : g_sum
+    mvpp_median_compressor #(
+      .ROWS       (PARTIAL_ROWS),
+      .WIDTH      (19),
+      .RESULT_ROWS(2)
+    ) u_compressor (
+      .rows  (partial_s5[candidate]),
+      .result(sum_next[candidate])
+    );
+  end
+
+  always_ff @(posedge stage_clock[6]) begin
+    sum_s6 <= sum_next;
+    outcome_s6 <= outcome_s5;
+  end
+
+  // S7 scores
+  logic [18:0] score_next [MEDIAN_CANDIDATES];
+
+  logic [18:0] score_s7 [MEDIAN_CANDIDATES];
+  vector_t     outcome_s7 [MEDIAN_CANDIDATES];
+
+  for (genvar candidate = 0; candidate < MEDIAN_CANDIDATES; candidate++) begin : g_score
+    mvpp_median_adder #(
+      .WIDTH(19)
+    ) u_adder (
+      .first   (sum_s6[candidate][0]),
+      .second  (sum_s6[candidate][1]),
+      .carry_in(1'b0),
+      .sum     (score_next[candidate])
+    );
+  end
+
+  always_ff @(posedge stage_clock[7]) begin
+    score_s7 <= score_next;
+    outcome_s7 <= outcome_s6;
+  end
+
+  // S8 lowest score of each group of three
   logic [18:0] group_score_next [GROUPS];
   vector_t     group_outcome_next [GROUPS];
 
-  logic [18:0] group_score_s6 [GROUPS];
-  vector_t     group_outcome_s6 [GROUPS];
+  logic [18:0] group_score_s8 [GROUPS];
+  vector_t     group_outcome_s8 [GROUPS];
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     localparam int SIZE = group_size(group);
@@ -286,7 +355,7 @@ module mvpp_median
     logic [SIZE-1:0] wins;
 
     for (genvar member = 0; member < SIZE; member++) begin : g_member
-      assign score[member] = score_s5[3 * group + member];
+      assign score[member] = score_s7[3 * group + member];
     end
 
     if (SIZE == 1) begin : g_single
@@ -306,47 +375,37 @@ module mvpp_median
       group_outcome_next[group] = '0;
       for (int member = 0; member < SIZE; member++) begin
         group_score_next[group] |= score[member] & {19{wins[member]}};
-        group_outcome_next[group] |= outcome_s5[3 * group + member] & {30{wins[member]}};
+        group_outcome_next[group] |= outcome_s7[3 * group + member] & {30{wins[member]}};
       end
     end
   end
 
-  always_ff @(posedge stage_clock[6]) begin
-    group_score_s6 <= group_score_next;
-    group_outcome_s6 <= group_outcome_next;
+  always_ff @(posedge stage_clock[8]) begin
+    group_score_s8 <= group_score_next;
+    group_outcome_s8 <= group_outcome_next;
   end
 
-  // S7 lowest score of the window, S8 to S10 alignment
+  // S9 lowest score of the window, S10 output register
   logic [GROUPS-1:0] group_wins;
   vector_t           best_outcome;
-  vector_t           result_s7;
-  vector_t           result_s8;
   vector_t           result_s9;
 
   mvpp_median_argmin #(
     .COUNT(GROUPS)
   ) u_argmin (
-    .score(group_score_s6),
+    .score(group_score_s8),
     .wins (group_wins)
   );
 
   always_comb begin
     best_outcome = '0;
     for (int group = 0; group < GROUPS; group++) begin
-      best_outcome |= group_outcome_s6[group] & {30{group_wins[group]}};
+      best_outcome |= group_outcome_s8[group] & {30{group_wins[group]}};
     end
   end
 
-  always_ff @(posedge stage_clock[7]) begin
-    result_s7 <= best_outcome;
-  end
-
-  always_ff @(posedge stage_clock[8]) begin
-    result_s8 <= result_s7;
-  end
-
   always_ff @(posedge stage_clock[9]) begin
-    result_s9 <= result_s8;
+    result_s9 <= best_outcome;
   end
 
   always_ff @(posedge stage_clock[10]) begin

@@ -1,27 +1,25 @@
 module mvpp_median_distance (
-  input  logic [10:0] first_x,
-  input  logic [10:0] first_y,
-  input  logic [10:0] second_x,
-  input  logic [10:0] second_y,
+  input  logic [10:0] magnitude_x,
+  input  logic        negative_x,
+  input  logic [10:0] magnitude_y,
+  input  logic        negative_y,
   output logic [11:0] distance
 );
 
-  // both differences in parallel, the sign picks the magnitude
-  logic [11:0] forward_x;
-  logic [11:0] forward_y;
-  logic [10:0] backward_x;
-  logic [10:0] backward_y;
-  logic [10:0] magnitude_x;
-  logic [10:0] magnitude_y;
+  // both increments ride in the carry-save row and the carry-in
+  logic [11:0] sum_row;
+  logic [11:0] carry_row;
 
-  assign forward_x = {first_x[10], first_x} - {second_x[10], second_x};
-  assign forward_y = {first_y[10], first_y} - {second_y[10], second_y};
-  assign backward_x = second_x - first_x;
-  assign backward_y = second_y - first_y;
+  assign sum_row = {1'b0, magnitude_x ^ magnitude_y ^ {10'd0, negative_x}};
+  assign carry_row = {(magnitude_x & magnitude_y) | (magnitude_x & {10'd0, negative_x}) | (magnitude_y & {10'd0, negative_x}), 1'b0};
 
-  assign magnitude_x = forward_x[11] ? backward_x : forward_x[10:0];
-  assign magnitude_y = forward_y[11] ? backward_y : forward_y[10:0];
-
-  assign distance = {1'b0, magnitude_x} + {1'b0, magnitude_y};
+  mvpp_median_adder #(
+    .WIDTH(12)
+  ) u_adder (
+    .first   (sum_row),
+    .second  (carry_row),
+    .carry_in(negative_y),
+    .sum     (distance)
+  );
 
 endmodule
