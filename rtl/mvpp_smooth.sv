@@ -14,19 +14,22 @@ module mvpp_smooth
 );
 
   localparam int POSITIONS = 9;
-  localparam int NUMERATOR_WIDTH = 23;
+  localparam int PRODUCT_WIDTH = 16;
+  localparam int DIVIDEND_WIDTH = 24;
   localparam int SUM_WIDTH = 12;
+  localparam int WEIGHTED_ROWS = 4 * (POSITIONS - 1) + 1;
+  localparam int CARRIED_ROWS = 5;
 
   // window order: centre, north, west, east, south, north-west, north-east, south-west, south-east
   localparam int ROW_OF [POSITIONS] = '{1, 0, 1, 1, 2, 0, 0, 2, 2};
   localparam int COLUMN_OF [POSITIONS] = '{1, 1, 0, 2, 1, 0, 2, 0, 2};
 
   // slot tags
-  tag_t stage_tag [10:20];
+  tag_t stage_tag [10:22];
 
   assign stage_tag[10] = med_tag;
 
-  for (genvar stage = 11; stage <= 20; stage++) begin : g_tag
+  for (genvar stage = 11; stage <= 22; stage++) begin : g_tag
     always_ff @(posedge clk) begin
       if (reset) begin
         stage_tag[stage] <= '0;
@@ -37,10 +40,10 @@ module mvpp_smooth
   end
 
   // stage clocks
-  logic stage_clock [11:20];
+  logic stage_clock [11:22];
 
   // a stage loads only behind a valid slot, so a gated stage holds data that no valid slot reads
-  for (genvar stage = 11; stage <= 20; stage++) begin : g_clock_gate
+  for (genvar stage = 11; stage <= 22; stage++) begin : g_clock_gate
     mvpp_clock_gate u_clock_gate (
       .clk       (clk),
       .enable    (stage_tag[stage - 1].valid),
@@ -49,14 +52,21 @@ module mvpp_smooth
     );
   end
 
-  // S11 window with edge replicate
+  // S11 window with edge replicate and cost weights
+  typedef struct packed {
+    logic [4:0] cost_weight;
+    vector_t    vector;
+  } entry_t;
+
   logic [10:0] row_end [BANKS];
   logic top_edge;
   logic bottom_edge;
   logic left_edge;
   logic right_edge;
+  logic [2:0] cost_shift;
   vector_t column_in [3];
-  vector_t window [3][3];
+  entry_t column_entry [3];
+  entry_t window [3][3];
 
   // the last flush column of each bank is formed ahead of the bank select, off the slot's path
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_row_end
@@ -67,10 +77,23 @@ module mvpp_smooth
   assign bottom_edge = med_tag.flush_row == 2'd2;
   assign left_edge = med_tag.x == 11'd2;
   assign right_edge = med_tag.x == row_end[med_tag.bank];
+  assign cost_shift = banks[med_tag.bank].smooth_cost_shift;
 
   assign column_in[0] = top_edge ? above1 : above2;
   assign column_in[1] = above1;
   assign column_in[2] = bottom_edge ? above1 : med_vec;
+
+  // cost weights are formed as a column enters, with the entering slot's bank, to keep them off the product stage.
+  // Every column of a window with a meaningful output was loaded by a slot of the same row, so the bank is the same.
+  for (genvar row = 0; row < 3; row++) begin : g_column
+    logic [7:0] shifted_cost;
+    logic [3:0] cost_step;
+
+    assign shifted_cost = column_in[row].cost >> cost_shift;
+    assign cost_step = shifted_cost > 8'd15 ? 4'd15 : shifted_cost[3:0];
+    assign column_entry[row].cost_weight = 5'd16 - 5'(cost_step);
+    assign column_entry[row].vector = column_in[row];
+  end
 
   // the shift enable stays in the logic as well, because an idle cycle must never move the window
   always_ff @(posedge stage_clock[11]) begin
@@ -78,62 +101,67 @@ module mvpp_smooth
       for (int row = 0; row < 3; row++) begin
         window[row][0] <= left_edge ? window[row][2] : window[row][1];
         window[row][1] <= window[row][2];
-        window[row][2] <= right_edge ? window[row][2] : column_in[row];
+        window[row][2] <= right_edge ? window[row][2] : column_entry[row];
       end
     end
   end
 
-  // S12 cost weights and distances to the centre
-  logic [2:0] cost_shift;
-  vector_t position [POSITIONS];
+  // one of the four rows of weight * value, for a weight of 1 to 16 whose bit 4 is only ever set alone
+  function automatic logic [DIVIDEND_WIDTH-1:0] weighted_row(logic [4:0] weight, logic [PRODUCT_WIDTH-1:0] value, int index);
+    if (index < 3) begin
+      return weight[index] ? DIVIDEND_WIDTH'(value) << index : '0;
+    end
+    if (weight[3]) begin
+      return DIVIDEND_WIDTH'(value) << 3;
+    end
+    return weight[4] ? DIVIDEND_WIDTH'(value) << 4 : '0;
+  endfunction
+
+  // S12 component distances
+  entry_t position [POSITIONS];
+  logic [10:0] magnitude_x [1:POSITIONS - 1];
+  logic [10:0] magnitude_y [1:POSITIONS - 1];
   logic [4:0] cost_weight [POSITIONS];
-  logic [11:0] distance [1:POSITIONS - 1];
-  logic signed [10:0] motion_x [12:13][POSITIONS];
-  logic signed [10:0] motion_y [12:13][POSITIONS];
-  logic [7:0] centre_cost [11:20];
+  logic [7:0] centre_cost [11:22];
 
-  assign cost_shift = banks[stage_tag[11].bank].smooth_cost_shift;
-  assign centre_cost[11] = window[1][1].cost;
+  assign centre_cost[11] = window[1][1].vector.cost;
 
-  for (genvar k = 0; k < POSITIONS; k++) begin : g_cost
-    logic [7:0] shifted_cost;
-    logic [3:0] cost_step;
-    logic [4:0] held_weight;
-    logic signed [10:0] held_x;
-    logic signed [10:0] held_y;
-
+  for (genvar k = 0; k < POSITIONS; k++) begin : g_position
     assign position[k] = window[ROW_OF[k]][COLUMN_OF[k]];
-    assign shifted_cost = position[k].cost >> cost_shift;
-    assign cost_step = shifted_cost > 8'd15 ? 4'd15 : shifted_cost[3:0];
-
-    always_ff @(posedge stage_clock[12]) begin
-      held_weight <= 5'd16 - 5'(cost_step);
-      held_x <= position[k].mv_x;
-      held_y <= position[k].mv_y;
-    end
-
-    assign cost_weight[k] = held_weight;
-    assign motion_x[12][k] = held_x;
-    assign motion_y[12][k] = held_y;
   end
 
-  for (genvar k = 1; k < POSITIONS; k++) begin : g_distance
-    logic [10:0] magnitude_x;
-    logic [10:0] magnitude_y;
-    logic [11:0] held_distance;
+  for (genvar k = 1; k < POSITIONS; k++) begin : g_magnitude
+    logic [11:0] centre_x;
+    logic [11:0] centre_y;
+    logic [11:0] other_x;
+    logic [11:0] other_y;
+    logic [11:0] forward_x;
+    logic [11:0] forward_y;
+    logic [10:0] backward_x;
+    logic [10:0] backward_y;
+    logic [10:0] held_x;
+    logic [10:0] held_y;
 
-    assign magnitude_x = position[k].mv_x >= position[0].mv_x ? 11'(position[k].mv_x - position[0].mv_x) : 11'(position[0].mv_x - position[k].mv_x);
-    assign magnitude_y = position[k].mv_y >= position[0].mv_y ? 11'(position[k].mv_y - position[0].mv_y) : 11'(position[0].mv_y - position[k].mv_y);
+    assign centre_x = {position[0].vector.mv_x[10], position[0].vector.mv_x};
+    assign centre_y = {position[0].vector.mv_y[10], position[0].vector.mv_y};
+    assign other_x = {position[k].vector.mv_x[10], position[k].vector.mv_x};
+    assign other_y = {position[k].vector.mv_y[10], position[k].vector.mv_y};
+    assign forward_x = other_x - centre_x;
+    assign forward_y = other_y - centre_y;
+    assign backward_x = centre_x[10:0] - other_x[10:0];
+    assign backward_y = centre_y[10:0] - other_y[10:0];
 
     always_ff @(posedge stage_clock[12]) begin
-      held_distance <= 12'(magnitude_x) + 12'(magnitude_y);
+      held_x <= forward_x[11] ? backward_x : forward_x[10:0];
+      held_y <= forward_y[11] ? backward_y : forward_y[10:0];
     end
 
-    assign distance[k] = held_distance;
+    assign magnitude_x[k] = held_x;
+    assign magnitude_y[k] = held_y;
   end
 
-  // centre cost carried to S20
-  for (genvar stage = 12; stage <= 20; stage++) begin : g_centre_cost
+  // centre cost carried to S22
+  for (genvar stage = 12; stage <= 22; stage++) begin : g_centre_cost
     logic [7:0] held_cost;
 
     always_ff @(posedge stage_clock[stage]) begin
@@ -143,105 +171,121 @@ module mvpp_smooth
     assign centre_cost[stage] = held_cost;
   end
 
-  // vectors delayed to S14
-  for (genvar k = 0; k < POSITIONS; k++) begin : g_motion
-    logic signed [10:0] held_x;
-    logic signed [10:0] held_y;
+  // S12 and S13 cost-weighted vectors, with the final addition split over the two stages
+  localparam int LOW_WIDTH = 10;
+  localparam int HIGH_WIDTH = PRODUCT_WIDTH - LOW_WIDTH;
 
-    always_ff @(posedge stage_clock[13]) begin
-      held_x <= motion_x[12][k];
-      held_y <= motion_y[12][k];
-    end
+  logic [PRODUCT_WIDTH-1:0] product [2][POSITIONS];
 
-    assign motion_x[13][k] = held_x;
-    assign motion_y[13][k] = held_y;
-  end
+  for (genvar k = 0; k < POSITIONS; k++) begin : g_product
+    logic [PRODUCT_WIDTH-1:0] biased [2];
+    logic [4:0] held_weight;
+    logic [4:0] delayed_weight;
 
-  // S13 difference weights and combined weights
-  logic [3:0] difference_shift;
-  logic [8:0] weight [POSITIONS];
+    // each component is taken as 2 * (v + 1024) + 1, so the weighted sum is the dividend 2N + 2049S and every term is unsigned
+    assign biased[0] = PRODUCT_WIDTH'({~position[k].vector.mv_x[10], position[k].vector.mv_x[9:0], 1'b1});
+    assign biased[1] = PRODUCT_WIDTH'({~position[k].vector.mv_y[10], position[k].vector.mv_y[9:0], 1'b1});
 
-  assign difference_shift = banks[stage_tag[12].bank].smooth_diff_shift;
+    for (genvar component = 0; component < 2; component++) begin : g_component
+      logic [PRODUCT_WIDTH-1:0] partial [4];
+      logic [PRODUCT_WIDTH-1:0] reduced [2];
+      logic [LOW_WIDTH:0] low_sum;
+      logic [LOW_WIDTH:0] held_low;
+      logic [HIGH_WIDTH-1:0] held_high [2];
+      logic [PRODUCT_WIDTH-1:0] held_product;
 
-  for (genvar k = 0; k < POSITIONS; k++) begin : g_weight
-    logic [8:0] held_weight;
-
-    // the centre's own difference weight is always 16
-    if (k == 0) begin : g_centre
-      always_ff @(posedge stage_clock[13]) begin
-        held_weight <= {cost_weight[k], 4'd0};
-      end
-    end else begin : g_neighbour
-      logic [11:0] shifted_distance;
-      logic [3:0] difference_step;
-      logic [4:0] difference_weight;
-      logic [8:0] partial [5];
-      logic [8:0] reduced [2];
-
-      assign shifted_distance = distance[k] >> difference_shift;
-      assign difference_step = shifted_distance > 12'd15 ? 4'd15 : shifted_distance[3:0];
-      assign difference_weight = 5'd16 - 5'(difference_step);
-
-      for (genvar bit_index = 0; bit_index < 5; bit_index++) begin : g_partial
-        assign partial[bit_index] = cost_weight[k][bit_index] ? 9'(difference_weight) << bit_index : 9'd0;
+      for (genvar index = 0; index < 4; index++) begin : g_partial
+        assign partial[index] = PRODUCT_WIDTH'(weighted_row(position[k].cost_weight, biased[component], index));
       end
 
       mvpp_smooth_compressor #(
-        .WIDTH   (9),
-        .INPUTS  (5),
+        .WIDTH   (PRODUCT_WIDTH),
+        .INPUTS  (4),
         .OUTPUTS (2)
       ) u_compressor (
         .operand (partial),
         .result  (reduced)
       );
 
-      always_ff @(posedge stage_clock[13]) begin
-        held_weight <= reduced[0] + reduced[1];
+      assign low_sum = (LOW_WIDTH + 1)'(reduced[0][LOW_WIDTH-1:0]) + (LOW_WIDTH + 1)'(reduced[1][LOW_WIDTH-1:0]);
+
+      always_ff @(posedge stage_clock[12]) begin
+        held_low <= low_sum;
+        held_high[0] <= reduced[0][PRODUCT_WIDTH-1:LOW_WIDTH];
+        held_high[1] <= reduced[1][PRODUCT_WIDTH-1:LOW_WIDTH];
       end
+
+      always_ff @(posedge stage_clock[13]) begin
+        held_product[PRODUCT_WIDTH-1:LOW_WIDTH] <= held_high[0] + held_high[1] + HIGH_WIDTH'(held_low[LOW_WIDTH]);
+        held_product[LOW_WIDTH-1:0] <= held_low[LOW_WIDTH-1:0];
+      end
+
+      assign product[component][k] = held_product;
     end
 
-    assign weight[k] = held_weight;
+    always_ff @(posedge stage_clock[12]) begin
+      held_weight <= position[k].cost_weight;
+    end
+
+    always_ff @(posedge stage_clock[13]) begin
+      delayed_weight <= held_weight;
+    end
+
+    assign cost_weight[k] = delayed_weight;
   end
 
-  // S14 partial products and weight sum
-  localparam int CENTRE_FIRST_BIT = 4;
-  localparam int PRODUCT_ROWS = (POSITIONS - 1) * 9 + (9 - CENTRE_FIRST_BIT);
-  localparam int CARRIED_ROWS = 6;
+  // S13 difference weights
+  logic [3:0] difference_shift;
+  logic [4:0] difference_weight [1:POSITIONS - 1];
 
-  // components are taken as x + 1024, so every partial product is unsigned and 1024 * S is removed in S15
-  logic [10:0] biased_x [POSITIONS];
-  logic [10:0] biased_y [POSITIONS];
-  logic [NUMERATOR_WIDTH-1:0] partial_x [PRODUCT_ROWS];
-  logic [NUMERATOR_WIDTH-1:0] partial_y [PRODUCT_ROWS];
-  logic [NUMERATOR_WIDTH-1:0] reduced_x [CARRIED_ROWS];
-  logic [NUMERATOR_WIDTH-1:0] reduced_y [CARRIED_ROWS];
-  logic [SUM_WIDTH-1:0] weight_term [POSITIONS];
-  logic [SUM_WIDTH-1:0] reduced_weight [2];
-  logic [NUMERATOR_WIDTH-1:0] carried_x [CARRIED_ROWS];
-  logic [NUMERATOR_WIDTH-1:0] carried_y [CARRIED_ROWS];
-  logic [SUM_WIDTH-1:0] carried_weight_sum;
+  assign difference_shift = banks[stage_tag[12].bank].smooth_diff_shift;
 
-  for (genvar k = 0; k < POSITIONS; k++) begin : g_bias
-    assign biased_x[k] = {~motion_x[13][k][10], motion_x[13][k][9:0]};
-    assign biased_y[k] = {~motion_y[13][k][10], motion_y[13][k][9:0]};
-    assign weight_term[k] = SUM_WIDTH'(weight[k]);
+  for (genvar k = 1; k < POSITIONS; k++) begin : g_difference
+    logic [11:0] distance;
+    logic [11:0] shifted_distance;
+    logic [3:0] difference_step;
+    logic [4:0] held_weight;
+
+    assign distance = 12'(magnitude_x[k]) + 12'(magnitude_y[k]);
+    assign shifted_distance = distance >> difference_shift;
+    assign difference_step = shifted_distance > 12'd15 ? 4'd15 : shifted_distance[3:0];
+
+    always_ff @(posedge stage_clock[13]) begin
+      held_weight <= 5'd16 - 5'(difference_step);
+    end
+
+    assign difference_weight[k] = held_weight;
   end
 
-  // rows ordered by weight bit, so each adder group sees aligned rows
-  for (genvar bit_index = 0; bit_index < 9; bit_index++) begin : g_row_bit
-    for (genvar k = 0; k < POSITIONS; k++) begin : g_row_position
-      localparam int ROW = bit_index < CENTRE_FIRST_BIT ? bit_index * (POSITIONS - 1) + k - 1 : bit_index * POSITIONS - CENTRE_FIRST_BIT + k;
+  // S14 partial products of the dividends and the weight sum
+  logic [DIVIDEND_WIDTH-1:0] partial_x [WEIGHTED_ROWS];
+  logic [DIVIDEND_WIDTH-1:0] partial_y [WEIGHTED_ROWS];
+  logic [SUM_WIDTH-1:0] partial_weight [WEIGHTED_ROWS];
+  logic [DIVIDEND_WIDTH-1:0] reduced_x [CARRIED_ROWS];
+  logic [DIVIDEND_WIDTH-1:0] reduced_y [CARRIED_ROWS];
+  logic [SUM_WIDTH-1:0] reduced_weight [CARRIED_ROWS];
+  logic [DIVIDEND_WIDTH-1:0] carried_x [CARRIED_ROWS];
+  logic [DIVIDEND_WIDTH-1:0] carried_y [CARRIED_ROWS];
+  logic [SUM_WIDTH-1:0] carried_weight [CARRIED_ROWS];
 
-      if (k > 0 || bit_index >= CENTRE_FIRST_BIT) begin : g_row
-        assign partial_x[ROW] = weight[k][bit_index] ? NUMERATOR_WIDTH'(biased_x[k]) << bit_index : '0;
-        assign partial_y[ROW] = weight[k][bit_index] ? NUMERATOR_WIDTH'(biased_y[k]) << bit_index : '0;
-      end
+  // the centre's own difference weight is always 16
+  assign partial_x[0] = DIVIDEND_WIDTH'(product[0][0]) << 4;
+  assign partial_y[0] = DIVIDEND_WIDTH'(product[1][0]) << 4;
+  assign partial_weight[0] = SUM_WIDTH'(cost_weight[0]) << 4;
+
+  for (genvar k = 1; k < POSITIONS; k++) begin : g_row_position
+    for (genvar index = 0; index < 4; index++) begin : g_row
+      localparam int ROW = 4 * (k - 1) + index + 1;
+
+      assign partial_x[ROW] = weighted_row(difference_weight[k], product[0][k], index);
+      assign partial_y[ROW] = weighted_row(difference_weight[k], product[1][k], index);
+      assign partial_weight[ROW] = SUM_WIDTH'(weighted_row(difference_weight[k], PRODUCT_WIDTH'(cost_weight[k]), index));
     end
   end
 
   mvpp_smooth_compressor #(
-    .WIDTH   (NUMERATOR_WIDTH),
-    .INPUTS  (PRODUCT_ROWS),
+    .WIDTH   (DIVIDEND_WIDTH),
+    .INPUTS  (WEIGHTED_ROWS),
     .OUTPUTS (CARRIED_ROWS)
   ) u_compressor_x (
     .operand (partial_x),
@@ -249,8 +293,8 @@ module mvpp_smooth
   );
 
   mvpp_smooth_compressor #(
-    .WIDTH   (NUMERATOR_WIDTH),
-    .INPUTS  (PRODUCT_ROWS),
+    .WIDTH   (DIVIDEND_WIDTH),
+    .INPUTS  (WEIGHTED_ROWS),
     .OUTPUTS (CARRIED_ROWS)
   ) u_compressor_y (
     .operand (partial_y),
@@ -259,80 +303,85 @@ module mvpp_smooth
 
   mvpp_smooth_compressor #(
     .WIDTH   (SUM_WIDTH),
-    .INPUTS  (POSITIONS),
-    .OUTPUTS (2)
+    .INPUTS  (WEIGHTED_ROWS),
+    .OUTPUTS (CARRIED_ROWS)
   ) u_compressor_weight (
-    .operand (weight_term),
+    .operand (partial_weight),
     .result  (reduced_weight)
   );
 
   always_ff @(posedge stage_clock[14]) begin
     carried_x <= reduced_x;
     carried_y <= reduced_y;
-    carried_weight_sum <= reduced_weight[0] + reduced_weight[1];
+    carried_weight <= reduced_weight;
   end
 
-  // S15 weighted sums less 1024 * S
-  logic [NUMERATOR_WIDTH-1:0] correction;
-  logic [NUMERATOR_WIDTH-1:0] final_x [CARRIED_ROWS + 2];
-  logic [NUMERATOR_WIDTH-1:0] final_y [CARRIED_ROWS + 2];
-  logic [NUMERATOR_WIDTH-1:0] summed_x [2];
-  logic [NUMERATOR_WIDTH-1:0] summed_y [2];
-  logic signed [NUMERATOR_WIDTH-1:0] numerator_x;
-  logic signed [NUMERATOR_WIDTH-1:0] numerator_y;
-  logic [SUM_WIDTH-1:0] weight_sum;
-
-  // minus 1024 * S as its one's complement row plus one
-  assign correction = {~{1'b0, carried_weight_sum}, 10'd0};
-
-  for (genvar index = 0; index < CARRIED_ROWS; index++) begin : g_final
-    assign final_x[index] = carried_x[index];
-    assign final_y[index] = carried_y[index];
-  end
-
-  assign final_x[CARRIED_ROWS] = correction;
-  assign final_y[CARRIED_ROWS] = correction;
-  assign final_x[CARRIED_ROWS + 1] = NUMERATOR_WIDTH'(1) << 10;
-  assign final_y[CARRIED_ROWS + 1] = NUMERATOR_WIDTH'(1) << 10;
+  // S15 carry-save sums
+  logic [DIVIDEND_WIDTH-1:0] summed_x [2];
+  logic [DIVIDEND_WIDTH-1:0] summed_y [2];
+  logic [SUM_WIDTH-1:0] summed_weight [2];
+  logic [DIVIDEND_WIDTH-1:0] sum_rows_x [2];
+  logic [DIVIDEND_WIDTH-1:0] sum_rows_y [2];
+  logic [SUM_WIDTH-1:0] sum_rows_weight [2];
 
   mvpp_smooth_compressor #(
-    .WIDTH   (NUMERATOR_WIDTH),
-    .INPUTS  (CARRIED_ROWS + 2),
+    .WIDTH   (DIVIDEND_WIDTH),
+    .INPUTS  (CARRIED_ROWS),
     .OUTPUTS (2)
   ) u_compressor_sum_x (
-    .operand (final_x),
+    .operand (carried_x),
     .result  (summed_x)
   );
 
   mvpp_smooth_compressor #(
-    .WIDTH   (NUMERATOR_WIDTH),
-    .INPUTS  (CARRIED_ROWS + 2),
+    .WIDTH   (DIVIDEND_WIDTH),
+    .INPUTS  (CARRIED_ROWS),
     .OUTPUTS (2)
   ) u_compressor_sum_y (
-    .operand (final_y),
+    .operand (carried_y),
     .result  (summed_y)
   );
 
+  mvpp_smooth_compressor #(
+    .WIDTH   (SUM_WIDTH),
+    .INPUTS  (CARRIED_ROWS),
+    .OUTPUTS (2)
+  ) u_compressor_sum_weight (
+    .operand (carried_weight),
+    .result  (summed_weight)
+  );
+
   always_ff @(posedge stage_clock[15]) begin
-    numerator_x <= summed_x[0] + summed_x[1];
-    numerator_y <= summed_y[0] + summed_y[1];
-    weight_sum <= carried_weight_sum;
+    sum_rows_x <= summed_x;
+    sum_rows_y <= summed_y;
+    sum_rows_weight <= summed_weight;
   end
 
-  // S16 to S20 rounded division
+  // S16 dividends and weight sum
+  logic [DIVIDEND_WIDTH-1:0] dividend_x;
+  logic [DIVIDEND_WIDTH-1:0] dividend_y;
+  logic [SUM_WIDTH-1:0] weight_sum;
+
+  always_ff @(posedge stage_clock[16]) begin
+    dividend_x <= sum_rows_x[0] + sum_rows_x[1];
+    dividend_y <= sum_rows_y[0] + sum_rows_y[1];
+    weight_sum <= sum_rows_weight[0] + sum_rows_weight[1];
+  end
+
+  // S17 to S22 rounded division
   logic signed [10:0] mean_x;
   logic signed [10:0] mean_y;
 
   mvpp_smooth_divider u_divider (
-    .stage_clock (stage_clock[16:20]),
-    .numerator_x (numerator_x),
-    .numerator_y (numerator_y),
+    .stage_clock (stage_clock[17:22]),
+    .dividend_x  (dividend_x),
+    .dividend_y  (dividend_y),
     .weight_sum  (weight_sum),
     .mean_x      (mean_x),
     .mean_y      (mean_y)
   );
 
-  assign smo_tag = stage_tag[20];
-  assign smo_vec = '{cost: centre_cost[20], mv_y: mean_y, mv_x: mean_x};
+  assign smo_tag = stage_tag[22];
+  assign smo_vec = '{cost: centre_cost[22], mv_y: mean_y, mv_x: mean_x};
 
 endmodule
