@@ -1,0 +1,65 @@
+export FLOW_DIR   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export MVPP_ROOT  := $(abspath $(FLOW_DIR)/..)
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = mvpp
+export DESIGN_NICKNAME  = mvpp
+
+# sources and constraints
+export VERILOG_FILES       ?= $(MVPP_ROOT)/rtl/mvpp_pkg.sv \
+                              $(filter-out %/mvpp_pkg.sv,$(sort $(wildcard $(MVPP_ROOT)/rtl/*.sv)))
+export SDC_FILE            ?= $(MVPP_ROOT)/constraints/func_on.sdc
+export MEDIAN_CANDIDATES   ?= 9
+export VERILOG_TOP_PARAMS   = MEDIAN_CANDIDATES $(MEDIAN_CANDIDATES)
+export ABC_CLOCK_PERIOD_IN_PS = 841.7
+
+# macros
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+                          $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# libraries and corners
+# Synthesis maps at the slow corner. The flow then times and repairs both
+# corners, each with the typical-only macro views.
+export ASAP7_USE_VT    ?= LVT RVT SLVT
+export CORNER           = WC
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+# Every unit keeps its module boundary so that cells keep their instance path
+# (the fence takes u_consistency by name, and cells are counted by unit).
+export SYNTH_HDL_FRONTEND       = slang
+export SYNTH_HIERARCHICAL       = 1
+export SYNTH_MINIMUM_KEEP_SIZE  = 0
+export SYNTH_ARGS               = -noabc
+export ADDER_MAP_FILE           =
+
+# floorplan
+# Core of 222 x 220 um at the plan's 53% of the area free of macros. The core
+# origin of 2.16 um is a multiple of both the row height and the M4 pitch.
+export DIE_AREA         ?= 0 0 226.314 224.37
+export CORE_AREA        ?= 2.16 2.16 224.154 222.21
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X    = 2.0
+export MACRO_ROWS_HALO_Y    = 2.0
+export TAPCELL_TCL          = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
+export POST_PDN_TCL         = $(FLOW_DIR)/region_supply.tcl
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL           = $(FLOW_DIR)/pins.tcl
+export PRE_DETAIL_PLACE_TCL           = $(FLOW_DIR)/place.tcl
+export POST_DETAIL_PLACE_TCL          = $(FLOW_DIR)/region_supply.tcl
+export PLACE_DENSITY        ?= 0.62
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+
+# timing repair
+export HOLD_SLACK_MARGIN    ?= 10
+export SETUP_SLACK_MARGIN   ?= 0
+export TNS_END_PERCENT      ?= 100

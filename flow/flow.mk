@@ -1,0 +1,46 @@
+FLOW_HOME     ?= /opt/orfs/flow
+FLOW_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_VARIANT  ?= main
+FLOW_WORK     ?= $(FLOW_ROOT)/build/flow
+FLOW_CPUS     ?= 0-7
+FLOW_THREADS  ?= 8
+
+# The platform sets DONT_USE_CELLS with '=', so the list only holds from make's
+# command line. DFFHQx4 goes in it because it has no scan twin.
+FLOW_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/mvpp/$(FLOW_VARIANT)
+FLOW_MAKE     = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+                WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+                NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+                $(if $(FLOW_VERILOG),VERILOG_FILES='$(FLOW_VERILOG)') \
+                $(if $(FLOW_SDC),SDC_FILE='$(FLOW_SDC)') \
+                $(if $(MEDIAN_CANDIDATES),MEDIAN_CANDIDATES=$(MEDIAN_CANDIDATES)) \
+                $(FLOW_ARGS)
+
+.PHONY: flow-synth flow-floorplan flow-place flow-check flow-picture flow-clean
+
+# reruns one flow step on the saved database of the step before it
+flow-do-%:
+	$(FLOW_MAKE) do-$*
+
+flow-synth:
+	$(FLOW_MAKE) synth
+
+flow-floorplan:
+	$(FLOW_MAKE) floorplan
+
+flow-place:
+	$(FLOW_MAKE) place
+
+flow-check: flow-place
+	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_DIR=$(FLOW_ROOT)/flow \
+	  openroad -no_init -no_splash -exit $(FLOW_ROOT)/scripts/check_floorplan.tcl
+
+flow-picture: flow-place
+	FLOW_RESULTS=$(FLOW_RESULTS) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui -exit $(FLOW_ROOT)/scripts/density_picture.tcl
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/*/asap7/mvpp/$(FLOW_VARIANT)

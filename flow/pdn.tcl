@@ -1,0 +1,91 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set fence [lindex [[$block findRegion switched_region] getBoundaries] 0]
+
+# supply nets
+foreach {name type} {VDD POWER VDD_SW POWER VSS GROUND} {
+  set net [$block findNet $name]
+  if {$net == "NULL"} {
+    set net [odb::dbNet_create $block $name]
+  }
+  $net setSpecial
+  $net setSigType $type
+}
+
+source $::env(FLOW_DIR)/region_supply.tcl
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+set_voltage_domain -name SWITCHED -region switched_region -power VDD_SW -ground VSS
+
+# bump grid
+# Bumps stand on a 45 um grid with one column on the fence's centre line and
+# a row at the fence's centre height. Each M8 and M9 pair of power and ground
+# straps is centred under a bump row or column (and halfway between), so every
+# bump lands on a strap of its own net.
+set bump_pitch 45.0
+set strap_pitch [expr {$bump_pitch / 2}]
+set pair_width 1.6
+set pair_spacing 3.2
+set fence_xc [expr {([$fence xMin] + [$fence xMax]) / 2.0 / $dbu}]
+set fence_yc [expr {([$fence yMin] + [$fence yMax]) / 2.0 / $dbu}]
+
+# pdngen measures a stripe offset to the first strap's centre line
+proc pair_offset {centre origin pitch width spacing} {
+  set first [expr {$centre - ($width + $spacing) / 2.0 - $origin}]
+  set offset [expr {fmod($first, $pitch)}]
+  if {$offset < 0} {
+    set offset [expr {$offset + $pitch}]
+  }
+  return [format %.3f $offset]
+}
+
+proc supply_grid {grid origin_x origin_y centre_x centre_y pitch width spacing} {
+  # rails
+  add_pdn_stripe -grid $grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid $grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+  # logic straps, also reaching the macros' M4 pins
+  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+  # M7 only joins M6 to M8, at the M8 pitch, to leave the layer to signals
+  add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 0.544 -pitch $pitch \
+    -offset [pair_offset $centre_x $origin_x $pitch 0.544 0.544]
+
+  # mesh under the bumps
+  add_pdn_stripe -grid $grid -layer M8 -width $width -spacing $spacing -pitch $pitch \
+    -offset [pair_offset $centre_y $origin_y $pitch $width $spacing]
+  add_pdn_stripe -grid $grid -layer M9 -width $width -spacing $spacing -pitch $pitch \
+    -offset [pair_offset $centre_x $origin_x $pitch $width $spacing]
+
+  # Via arrays above M5 get an explicit cut pitch, because the default arrays
+  # break the deck's via spacing on V6 and V8.
+  add_pdn_connect -grid $grid -layers {M1 M2}
+  add_pdn_connect -grid $grid -layers {M2 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid $grid -layers {M7 M8} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch {0.114 0.114}
+}
+
+# always-on grid
+define_pdn_grid -name core_grid -voltage_domains {CORE} -pins {M9}
+supply_grid core_grid [expr {double([$core xMin]) / $dbu}] [expr {double([$core yMin]) / $dbu}] \
+  $fence_xc $fence_yc $strap_pitch $pair_width $pair_spacing
+
+# switched grid
+define_pdn_grid -name region_grid -voltage_domains {SWITCHED} -pins {M9}
+supply_grid region_grid [expr {double([$fence xMin]) / $dbu}] [expr {double([$fence yMin]) / $dbu}] \
+  $fence_xc $fence_yc $strap_pitch $pair_width $pair_spacing
+
+# macro grids
+# The macros' supply pins are M4 rails across the whole macro, so the M5
+# straps of the grid above them connect them directly.
+define_pdn_grid -name line_macros -macro -cells {fakeram7_256x256} -voltage_domains {CORE} \
+  -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+add_pdn_connect -grid line_macros -layers {M4 M5}
+
+define_pdn_grid -name coarse_macros -macro -cells {fakeram_256x64} -voltage_domains {SWITCHED} \
+  -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+add_pdn_connect -grid coarse_macros -layers {M4 M5}
