@@ -8,8 +8,11 @@ port, and is timed in four modes. Each mode has its own SDC entry file in
 and sources the parts shared by all modes. Times are in ps and capacitances in
 fF, the units of the ASAP7 libraries.
 
-The flow reads ``func_on.sdc``. Sign-off reads all four entry files on the flat
-layout with propagated clocks, at the slow and the fast corner.
+Sign-off reads all four entry files on the flat layout with propagated clocks,
+at the slow and the fast corner. The flow reads an entry file of its own
+(``flow/flow.sdc``), which sources the same shared parts with the functional
+budgets and leaves ``scan_en`` and ``scan_mode`` free, so that repair sees the
+shift and clamp paths of every mode at once.
 
 Clocks
 ======
@@ -53,6 +56,10 @@ clamp wrapper whatever the clamp-enable register holds. scan_capture times the
 functional paths at speed with ``scan_en`` at 0. scan_shift holds ``scan_en`` at
 1, so every scan flip-flop takes its scan input and every clock gate is open.
 
+The library's scan flip-flop (SDFH) checks its scan input with arcs that do not
+depend on ``scan_en``, so the shift paths are timed at the vclk period in the
+functional modes as well.
+
 Derates
 =======
 
@@ -75,6 +82,71 @@ hold is checked at every port.
 
 The functional budgets hold in func_on, func_off and scan_capture.
 
+======================  ======================================  ========  ============  ================================
+interface               ports                                   clock     max delay     derivation
+======================  ======================================  ========  ============  ================================
+ingress                 ``in_valid``, ``in_data[39:0]``         vclk      340 ps in     motion estimator's output time
+egress                  ``out_valid``, ``out_data[40:0]``,      vclk      420 ps out    interpolator's input time
+                        ``out_error``
+power manager           ``pm_rst_n``, ``pm_iso``,               pm_clk    10,000 ps     half of the pm_clk period
+                        ``pm_sw_rst_n``, ``pm_iso_ack``,                  in and out
+                        ``pm_sw_rst_ack``
+reset                   ``rst_n``                               vclk      336.7 ps in   40% of the vclk period
+scan, chains 0 to 6     ``scan_in[6:0]``, ``scan_out[6:0]``,    vclk      336.7 ps      40% of the vclk period
+                        ``scan_en``, ``scan_mode``                        in and out
+scan, chain 7           ``scan_in[7]``, ``scan_out[7]``         pm_clk    8,000 ps      40% of the pm_clk period
+                                                                          in and out
+======================  ======================================  ========  ============  ================================
+
+At the slow corner an ingress path has 841.7 - 340 - 25 = 476.7 ps, less the
+setup time of the ingress register, for the input buffer and the route from the
+west edge. An egress path has 841.7 - 420 - 25 = 396.7 ps for the egress
+register's clock-to-output and the route to the east edge. Both registers are
+placed at their edges for this reason.
+
+A scan chain ends wherever its last flip-flop is placed, so ``scan_out[6:0]``
+must reach the south edge within 841.7 - 336.7 - 25 = 480 ps in the functional
+modes. ``scan_en`` and ``scan_mode`` are constant in every mode, and their
+delays only give the ports a clock.
+
+In scan_shift every port is held to 40% of the 10,000 ps shift period, 4,000 ps
+in and out, on the clock that times it in the functional modes.
+
+Exceptions
+==========
+
+=======================================  ==============  ==================================================
+exception                                modes           reason
+=======================================  ==============  ==================================================
+case analysis 0 on ``scan_mode``         func_on,        scan flip-flops take their data inputs and the
+                                         func_off        clamps follow their enable
+case analysis 1 on ``scan_mode``         scan_capture,   test mode, the clamps are open
+                                         scan_shift
+case analysis 0 on ``scan_en``           func_on,        scan flip-flops take their data inputs and the
+                                         func_off,       clock gates follow their enables
+                                         scan_capture
+case analysis 1 on ``scan_en``           scan_shift      scan flip-flops take their scan inputs and the
+                                                         clock gates are open
+case analysis 1 on                       func_off        VDD_SW is off and the clamps hold the region's
+``u_clamp/u_enable_and/Y``                               outputs at 0
+maximum delay of 800 ps, ignoring        all             asynchronous crossing into the first stage of a
+clock latency, from pm_clk to the                        two-flop synchronizer
+vclk synchronizers and from vclk to
+the pm_clk synchronizers
+false path for hold on the same          all             no hold relation exists between asynchronous
+crossings                                                clocks
+=======================================  ==============  ==================================================
+
+The crossing bound of 800 ps keeps the path from the launching register to the
+synchronizer's first stage within one vclk period, inside the specification's
+limit of 840 ps, so a request is seen by the synchronizer within one cycle of
+its launch. The bound ignores clock latency because the two trees are not
+related. No clock groups or full false paths are used, so every crossing keeps
+a bounded delay.
+
+Crossings
+=========
+
 =====================  ====================================  ======================================  ============
 signal                 launched by                           first stage                             scheme
 =====================  ====================================  ======================================  ============
@@ -90,8 +162,7 @@ applied domain reset   ``u_pm_if`` ``region_run`` (vclk)     ``u_pm_if/u_sw_rst_
 Every crossing is a level held until the other side acknowledges it, so no
 pulse is lost and a single synchronized bit is enough. The two resets are
 timed as ordinary inputs of their own clock, into the first stage of their
-synchronizer. In scan_shift every flip-flop takes its scan input, so no reset
-reaches a register there.
+synchronizer.
 
 Files
 =====
@@ -117,5 +188,5 @@ file                     contents
 The entry files source the shared parts from ``constraints/`` below the project
 root, or below ``MVPP_ROOT`` where the flow exports it, because the flow reads
 a copy of the entry file from its own results folder. After the clock tree is
-built the flow sets ``::clock_tree_built`` to 1 and sources ``func_on.sdc``
+built the flow sets ``::clock_tree_built`` to 1 and sources its entry file
 again, so that the port delays take their reference pins from the tree.

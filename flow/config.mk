@@ -8,8 +8,8 @@ export DESIGN_NICKNAME  = mvpp
 # sources and constraints
 export VERILOG_FILES       ?= $(MVPP_ROOT)/rtl/mvpp_pkg.sv \
                               $(filter-out %/mvpp_pkg.sv,$(sort $(wildcard $(MVPP_ROOT)/rtl/*.sv)))
-export SDC_FILE            ?= $(MVPP_ROOT)/constraints/func_on.sdc
-export MEDIAN_CANDIDATES   ?= 9
+export SDC_FILE            ?= $(FLOW_DIR)/flow.sdc
+export MEDIAN_CANDIDATES   ?= 5
 export VERILOG_TOP_PARAMS   = MEDIAN_CANDIDATES $(MEDIAN_CANDIDATES)
 export ABC_CLOCK_PERIOD_IN_PS = 841.7
 
@@ -21,19 +21,22 @@ export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
 
 # libraries and corners
 # Synthesis maps at the slow corner. The flow then times and repairs both
-# corners, each with the typical-only macro views.
-export ASAP7_USE_VT    ?= LVT RVT SLVT
+# corners, each with the typical-only macro views. SLVT is left out because
+# synthesis alone made 28% of the cells SLVT against a limit of 25%, and
+# repair would only add to that.
+export ASAP7_USE_VT    ?= LVT RVT
 export CORNER           = WC
 export CORNERS          = slow fast
 export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # synthesis
-# Every unit keeps its module boundary so that cells keep their instance path
-# (the fence takes u_consistency by name, and cells are counted by unit).
+# Only the modules that synth_keep.tcl marks keep their boundary. The size
+# threshold is set out of reach, so no other module is kept for its size.
 export SYNTH_HDL_FRONTEND       = slang
+export SYNTH_CANONICALIZE_TCL   = $(FLOW_DIR)/synth_keep.tcl
 export SYNTH_HIERARCHICAL       = 1
-export SYNTH_MINIMUM_KEEP_SIZE  = 0
+export SYNTH_MINIMUM_KEEP_SIZE  = 100000000
 export SYNTH_ARGS               = -noabc
 export ADDER_MAP_FILE           =
 

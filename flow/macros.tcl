@@ -3,8 +3,9 @@
 # and the east one R0, so both pin edges face the channel. Input-row pairs
 # sit at the west end and median-row pairs against the east column, backward
 # rows in the north band and forward rows in the south band. The six coarse-row
-# macros stand in two mirrored columns of three inside the fence, flush with
-# the core's north-east corner.
+# macros stand in two mirrored columns of three, flush with the fence's west
+# and east edges and its north edge, so the region's rows form one channel
+# between them and no sliver is lost beside the fence edge.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -12,7 +13,6 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set fence [lindex [[$block findRegion switched_region] getBoundaries] 0]
 
 set line_channel 14.0
-set coarse_channel 15.0
 
 # Macro origins stay on the site grid in x and on the M4 track pitch in y,
 # which keeps the mirrored copies' pins on track.
@@ -76,8 +76,7 @@ set coarse_master [[lindex $coarse_macros 0 0] getMaster]
 set coarse_width [$coarse_master getWidth]
 set coarse_height [$coarse_master getHeight]
 set east_column [snap_down [expr {[$fence xMax] - $coarse_width}] $site_width [$core xMin]]
-set west_column [snap_down [expr {$east_column - int(round($coarse_channel * $dbu)) - $coarse_width}] \
-  $site_width [$core xMin]]
+set west_column [$fence xMin]
 
 foreach macro $coarse_macros {
   lassign $macro inst index

@@ -9,7 +9,7 @@ set config "$::env(FLOW_DIR)/config.mk"
 set zone_limit 65.0
 set utilization_target 53.0
 set line_channel {12.0 16.0}
-set coarse_channel {13.0 17.0}
+set coarse_channel {17.0 20.0}
 
 set failures 0
 proc verdict {ok name detail} {

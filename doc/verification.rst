@@ -1,0 +1,181 @@
+=================
+mvpp verification
+=================
+
+The top-level testbench ``mvpp_tb`` drives the ports of ``mvpp`` with generated
+streams and power-manager sequences, and compares every egress word,
+``out_error`` and both acknowledges with a reference model. The model and the
+testbench are written from the specification (mvpp motion-vector
+post-processor) and the interface description (mvpp interface), not from the
+RTL. Verilator builds the bench with ``--binary --timing``, and each run is
+chosen by plusargs.
+
+Testbench
+=========
+
+==============================  ===========================================================
+file                            contents
+==============================  ===========================================================
+``model/mvpp_model_pkg.sv``     reference model: median, smoothing, rounding and class
+                                functions, and the class ``mvpp_model``, which follows the
+                                ingress cycle by cycle (rows, flushes, setting banks,
+                                protocol errors) and the region (coarse sums, validity,
+                                isolation per output row)
+``tb/mvpp_bench_pkg.sv``        class ``mvpp_bench``: stimulus, power-manager sequencer,
+                                monitors, checkers and the runs
+``tb/mvpp_bench_ports.sv``      interface between the bench class and the ports
+``tb/mvpp_tb.sv``               top: clocks, the design as ``dut``, and the edge events
+                                that call the bench
+``tb/models/*.sv``              models of ``fakeram7_256x256`` and ``fakeram_256x64``:
+                                full-word write, read data registered at the clock edge,
+                                undefined read data without chip enable
+==============================  ===========================================================
+
+The bench drives the ports at falling edges and samples them at rising edges.
+``vclk`` takes its period from ``+period_ns``. ``pm_clk`` runs at 20 ns with an
+offset of 3.7 ns, so its edges drift against ``vclk`` through the run. The bench
+cannot read the design's parameter and assumes the default of 9 median
+candidates. The stimulus comes from the bench's own random generator, seeded
+by ``+seed``, so a run repeats exactly on every simulator.
+
+The bench keeps its own copies of the two-flop reset synchronizers of both
+clock domains and of the power manager's request registers. The model steps
+once in every ``vclk`` cycle in which the block can accept a beat, with the beat
+sampled at the end of that cycle, and is reset in every cycle in which the
+synchronized ``rst_n`` holds the block in reset.
+
+Reference model
+===============
+
+For each slot, real or flush, the model computes what the specification gives
+for it and queues the expected egress word with the slot's cycle. The median of
+a block is computed once, with the setting bank of the slot that completes its
+input window, and kept in a field store, as the median-row buffers keep it. The
+smoothing, the target and the class use the bank of the output slot. The coarse
+sums and the validity of each coarse buffer are updated in slot order, with
+the domain reset as it stands 25 cycles after the slot, when the slot is in the
+consistency stages. Each coarse buffer carries the index of the coarse row
+that it holds, so a target row that the buffer does not hold reads as invalid.
+
+Worked cases at the start of every run prove the arithmetic rules: rounding of
+the weighted mean with halves away from zero, the arithmetic shift of the
+coarse average, the target's coarse column, the cost weights, replacement at
+``d > T`` only, the tie rule of the median, and the three classes. A second,
+independent reading of the specification in Python matched the model on the
+first two output rows of the workload (3,840 words).
+
+Asynchronous events
+-------------------
+
+A request from the power manager reaches ``vclk`` through a synchronizer, so
+its exact cycle is not specified. The model therefore works with three values
+(no, yes, either) for the isolation request and the domain reset. A request
+reads "either" when its ``pm_clk`` register changed within a window around the
+cycle where it is used.
+
+==============================================  ================================
+use                                             window (vclk cycles)
+==============================================  ================================
+isolation copied at a row's first slot          4 before
+domain reset seen by a slot in the region       9 before to 3 after
+acknowledge source sampled at a ``pm_clk`` edge  8 before to 8 after
+==============================================  ================================
+
+A forward output whose class depends on an "either" value is checked with
+class 0 accepted as well, and every other field exact. Each run prints the
+number of such outputs. The runs place power-manager events away from row
+starts, so that the outcome under the specification is unambiguous wherever
+the run claims it.
+
+Checks
+======
+
+=========================  =====================================================================
+signal                     check
+=========================  =====================================================================
+``out_valid``              high exactly in the cycles of expected outputs
+``out_data``               every bit of every word, in order
+latency                    29 cycles for every output
+``out_error``              low until the first protocol error, high from 2 cycles after the
+                           offending beat, cleared by ``rst_n``
+``pm_iso_ack``             the clamp enable of the previous ``pm_clk`` edge, 1 in ``pm_clk``
+                           reset
+``pm_sw_rst_ack``          the applied domain run of the previous ``pm_clk`` edge, 0 in
+                           ``pm_clk`` reset and in ``rst_n``
+handshake steps            each acknowledge arrives within 6,000 ``vclk`` cycles of its request
+=========================  =====================================================================
+
+A run ends with ``BENCH PASS`` when no check failed, and otherwise with the
+first mismatches and ``BENCH FAIL``. A watchdog stops a run after 400,000
+cycles.
+
+Measured figures
+================
+
+Latency is measured for every output as the cycle of ``out_valid`` less the
+cycle of the beat or flush slot that completes the output's smoothing window.
+Every run prints the largest as ``FIGURE latency_cycles N``, and the value must
+be 29 in every run.
+
+The block-row period is measured at the output in the workload run, as the
+cycles between the first outputs of two consecutive forward output rows of one
+field. The workload sends the forward row first in each period, so this
+distance is the period. The run prints the longest as
+``FIGURE row_period_cycles N``. The densest period, with a field end, holds one
+row, two flush rows and the other field's row, 4 x 1,922 = 7,688 cycles.
+
+Runs
+====
+
+=======================  ====================================================================
+run                      coverage
+=======================  ====================================================================
+``test=workload``        Row length 1,920, fields of 16 and 20 rows, rows at the minimum gap
+                         with both field ends, forward row first in each period. High-motion
+                         noise (global motion of 420 and 510 quarter-pel, noise of 160 and 32
+                         quarter-pel, 8% outliers) with targets mostly inside the checked
+                         coarse rows, so the fetch path is busy on every forward cycle. This
+                         run gives the activity for power.
+``test=short_on``        Row lengths 16 to 64, heights 16 to 24, idle cycles inside rows,
+                         random gaps and period order, settings changed between rows.
+``test=short_off``       As ``short_on`` with ``pm_iso`` high and ``pm_sw_rst_n`` low from
+                         reset (func_off): every class 0.
+``test=game_mode``       R4. Entering and leaving game mode twice mid-stream at the minimum
+                         row gap, at row length 64, each request placed at a row start so
+                         that it settles before the next row start. Then on an idle stream,
+                         including the shortest re-entry (``pm_iso`` raised at the first
+                         ``pm_clk`` edge after ``pm_iso_ack`` falls), a frame in game mode,
+                         and leaving it mid-stream.
+``test=settings``        R5. Settings written after every row: half the time two settings in
+                         the two flush cycles (minimum gap), otherwise all six. Settings
+                         written inside field-end flush rows, which must apply from the next
+                         input row. Row length rewritten in mid-frame and right after each
+                         field-end flush, at row lengths 16, 24 and 32.
+``test=heights``         R6. Heights 16 and 20 leave ``out_error`` low. A last-row flag at
+                         height 18, backward and then forward, sets it, and the fields go on
+                         to 20.
+``test=region_reset``    R3. Domain reset asserted before backward row 8 and released before
+                         backward output row 12 + k, k = 0 to 3, so coarse row 3 becomes valid
+                         only for k = 0. For k = 0 the row starts with the port change, so its
+                         first output reaches the region about 10 cycles after the reset ends.
+``test=resets``          Each reset alone in mid-traffic. ``rst_n`` inside a backward row after
+                         a protocol error: outputs stop, ``out_error`` clears, beats during the
+                         reset and its synchronizer cycles are ignored, the first accepted beat
+                         is a configuration beat in the third cycle, and the next frame runs on
+                         the reset values. ``pm_rst_n`` during backward row 15 and
+                         ``pm_sw_rst_n`` during backward row 14 of later frames. ``pm_rst_n`` on
+                         an idle stream with a new request presented for the third ``pm_clk``
+                         edge, which must be acknowledged two edges later.
+``test=resets_isolated`` As ``resets`` with ``pm_iso`` high throughout.
+``test=protocol``        P1 to P10, each after its own ``rst_n``, with the stated behaviour
+                         checked through the outputs. P10 uses a backward field of 1,084 rows
+                         at row length 16.
+=======================  ====================================================================
+
+Each run also checks the acknowledges and the class of every forward output, so
+the isolation cases are covered by ``short_off``, ``game_mode``,
+``resets_isolated`` and the ``pm_rst_n`` steps of ``resets``.
+
+Not covered here: other values of ``MEDIAN_CANDIDATES``, the scan modes, and
+the region's unknown state while ``VDD_SW`` is off, which the four-state
+power-cycle simulation of the netlist covers.

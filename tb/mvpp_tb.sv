@@ -1,0 +1,70 @@
+module mvpp_tb;
+
+  import mvpp_bench_pkg::*;
+
+  mvpp_bench_ports ports ();
+  mvpp_bench       bench;
+  real             vclk_period;
+
+  mvpp dut (
+    .vclk          (ports.vclk),
+    .rst_n         (ports.rst_n),
+    .in_valid      (ports.in_valid),
+    .in_data       (ports.in_data),
+    .out_valid     (ports.out_valid),
+    .out_data      (ports.out_data),
+    .out_error     (ports.out_error),
+    .pm_clk        (ports.pm_clk),
+    .pm_rst_n      (ports.pm_rst_n),
+    .pm_iso        (ports.pm_iso),
+    .pm_sw_rst_n   (ports.pm_sw_rst_n),
+    .pm_iso_ack    (ports.pm_iso_ack),
+    .pm_sw_rst_ack (ports.pm_sw_rst_ack),
+    .scan_en       (ports.scan_en),
+    .scan_mode     (ports.scan_mode),
+    .scan_in       (ports.scan_in),
+    .scan_out      (ports.scan_out)
+  );
+
+  // clocks, pm_clk offset so that its edges drift against vclk
+  initial begin
+    if (!$value$plusargs("period_ns=%f", vclk_period))
+      vclk_period = 0.8417;
+    ports.vclk = 0;
+    forever #(vclk_period / 2.0) ports.vclk = ~ports.vclk;
+  end
+
+  initial begin
+    ports.pm_clk = 0;
+    #3.7;
+    forever #10 ports.pm_clk = ~ports.pm_clk;
+  end
+
+  // monitors sample at the rising edges, drivers and checkers act at the falling edges
+  always @(posedge ports.vclk)
+    if (bench != null)
+      bench.vclk_rising();
+
+  always @(negedge ports.vclk)
+    if (bench != null)
+      bench.check_outputs();
+
+  always @(posedge ports.pm_clk)
+    if (bench != null)
+      bench.pm_rising();
+
+  always @(negedge ports.pm_clk)
+    if (bench != null) begin
+      bench.pm_drive();
+      bench.check_acknowledges();
+    end
+
+  initial begin
+    bench = new(ports);
+    fork
+      bench.watchdog();
+    join_none
+    bench.main();
+  end
+
+endmodule
