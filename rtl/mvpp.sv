@@ -1,7 +1,7 @@
 module mvpp
   import mvpp_pkg::*;
 #(
-  parameter int MEDIAN_CANDIDATES = 9
+  parameter int MEDIAN_CANDIDATES = 5
 ) (
   input  logic        vclk,
   input  logic        rst_n,

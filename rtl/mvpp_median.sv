@@ -1,7 +1,7 @@
 module mvpp_median
   import mvpp_pkg::*;
 #(
-  parameter int MEDIAN_CANDIDATES = 9
+  parameter int MEDIAN_CANDIDATES = 5
 ) (
   input  logic      clk,
   input  logic      reset,

@@ -3,7 +3,7 @@ package mvpp_bench_pkg;
   import mvpp_model_pkg::*;
 
   // the bench cannot read the parameter, so it assumes the RTL default
-  localparam int MEDIAN_CANDIDATES = 9;
+  localparam int MEDIAN_CANDIDATES = 5;
   localparam int ERROR_DELAY_MAX = 2;
   localparam int HISTORY = 512;
   localparam int KIND_ISO = 0;
