@@ -71,6 +71,7 @@
       "+test=region_reset +seed=7",
       "+test=resets +seed=8",
       "+test=resets_isolated +seed=9",
+      "+test=resets_off +seed=11",
       "+test=protocol +seed=10"
     ]
   },

@@ -480,6 +480,10 @@ package mvpp_bench_pkg;
       pm_active = 1;
       pm_issue_time = $realtime;
       pm_issue_cycle = cycle;
+      // entering game mode, the power manager trusts pm_iso_ack before it cuts the supply
+      if (pm_current.kind == KIND_DOMAIN_RESET && pm_current.value == 0 && iso_target == 1
+          && model.clamp_enable != YES)
+        fault("domain reset requested on an isolation acknowledge while the clamps are open");
       case (pm_current.kind)
         KIND_ISO:          iso_target = pm_current.value;
         KIND_DOMAIN_RESET: domain_reset_n_target = pm_current.value;
@@ -681,7 +685,8 @@ package mvpp_bench_pkg;
         "game_mode":    game_mode_hook(dir, y);
         "region_reset": region_reset_hook(dir, y);
         "resets",
-        "resets_isolated": resets_hook(dir, y);
+        "resets_isolated",
+        "resets_off":   resets_hook(dir, y);
         "settings":     if (dir == 0 && y == 6) send_config(7'h00, next_width);
         default: ;
       endcase
@@ -703,9 +708,6 @@ package mvpp_bench_pkg;
       set_profile_noise(-420, 12);
       new_frame_settings(1920);
       send_frame(16);
-      set_profile_noise(510, -16);
-      new_frame_settings(1920);
-      send_frame(20);
     endtask
 
     // short rows, region on or isolated throughout
@@ -743,6 +745,24 @@ package mvpp_bench_pkg;
       end
       if (frame_index == 1 && dir == 1 && y == 4)
         queue_leave();
+      if (frame_index == 2 && dir == 1 && y == 4)
+        isolation_behind_row_start(1);
+      if (frame_index == 2 && dir == 1 && y == 8)
+        isolation_behind_row_start(0);
+    endtask
+
+    // An isolation request that reaches vclk a few cycles after the first beat of a row,
+    // which follows an empty pipeline, must wait for the end of that row. Its slots are
+    // then in the median while the consistency stages are still empty.
+    task isolation_behind_row_start(int value);
+      wait_ready();
+      idle(2 * LATENCY);
+      pm_queue(KIND_ISO, value);
+      pm_issue();
+      while (pm_applied_time < pm_issue_time)
+        tick(0, '0);
+      // the pm_clk register samples the port 10 ns (11.9 cycles) after it changes
+      idle(8);
     endtask
 
     task run_game_mode();
@@ -875,7 +895,8 @@ package mvpp_bench_pkg;
              pm_queue(KIND_PM_RESET, 0);
              pm_queue(KIND_PM_RESET, 1);
            end
-        2: if (dir == 0 && y == 14) begin
+        // with VDD_SW off the domain reset stays asserted
+        2: if (dir == 0 && y == 14 && test != "resets_off") begin
              pm_queue(KIND_DOMAIN_RESET, 0);
              pm_queue(KIND_DOMAIN_RESET, 1);
            end
@@ -1171,7 +1192,7 @@ package mvpp_bench_pkg;
         fault($sformatf("%0d expected outputs never seen", model.expected.size()));
       if (outputs_checked == 0)
         fault("no output checked");
-      if (model.errors_seen > 0 && test != "protocol" && test != "heights" && test != "resets" && test != "resets_isolated")
+      if (model.errors_seen > 0 && test != "protocol" && test != "heights" && test.substr(0, 5) != "resets")
         fault($sformatf("the stimulus itself broke the protocol: %s", model.error_cause));
       $display("run %s: %0d outputs checked, %0d with the class relaxed, forward classes %0d/%0d/%0d/%0d, %0d cycles",
                test, outputs_checked, relaxed_checks, class_count[0], class_count[1], class_count[2],
@@ -1210,7 +1231,8 @@ package mvpp_bench_pkg;
 
       case (test)
         "short_off",
-        "resets_isolated": power_up(1, test == "short_off" ? 0 : 1);
+        "resets_off":      power_up(1, 0);
+        "resets_isolated": power_up(1, 1);
         default:           power_up(0, 1);
       endcase
 
@@ -1223,7 +1245,8 @@ package mvpp_bench_pkg;
         "heights":         run_heights();
         "region_reset":    run_region_reset();
         "resets":          run_resets(0);
-        "resets_isolated": run_resets(1);
+        "resets_isolated",
+        "resets_off":      run_resets(1);
         "protocol":        run_protocol();
         default:           fault($sformatf("unknown test %s", test));
       endcase
