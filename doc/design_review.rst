@@ -22,14 +22,15 @@ R2     serious   The region's channel was 5.6 um for about        Fence in the n
 R3     serious   A region reset ending during backward row        A coarse row is valid only when all four block  Bench run ``test=region_reset``, releasing the
                  4m + 1 left coarse row m unknown but marked      rows were averaged after the reset, starting    reset at each of the four row phases. The
                  valid.                                           with the plain write of the first.              power-cycle proof is not run yet.
-R4     serious   Isolation taken only at an input row start       Row-start flag carries isolation to the         Bench run ``test=game_mode`` (idle stream and
-                 stalls on an idle stream and splits an output    clamps, and an immediate change when the block  minimum row gap).
-                 row between checked and clamped classes.         is empty.
-R5     moderate  Settings changed at the next row's first beat    Settings banks, selected by every slot's bank   Bench run ``test=settings``.
-                 while about 25 outputs of the previous row are   number.
+R4     serious   Isolation taken only at an input row start       Row-start flag carries isolation to the         Bench run ``test=game_mode``: requests at row
+                 stalls on an idle stream and splits an output    clamps, and an immediate change when the block  starts at the minimum row gap, and on an idle
+                 row between checked and clamped classes.         is empty.                                       stream.
+R5     moderate  Settings changed at the next row's first beat    Settings banks, selected by every slot's bank   Bench run ``test=settings``: settings after
+                 while about 25 outputs of the previous row are   number.                                         every row.
                  in flight, so one output row mixes settings.
-R6     moderate  A field height of 1 or 2 modulo 4 needs a        Heights are multiples of 4 from 16 to 1,080;    Bench run ``test=field_height`` (18 sets
-                 seventh coarse row.                              another height is a protocol error.             ``out_error``, 16 and 20 do not).
+R6     moderate  A field height of 1 or 2 modulo 4 needs a        Heights are multiples of 4 from 16 to 1,080;    Bench runs ``test=heights`` (a last row at
+                 seventh coarse row.                              another height is a protocol error.             height 18 sets ``out_error``, 16 and 20 do
+                                                                                                                  not) and ``test=protocol`` (P9 at height 8).
 R7     moderate  A crossing bound of one vclk period exceeds      Crossings bounded at 800 ps.                    ``signoff run --early`` in CI.
                  the locked 840 ps maximum.
 R8     moderate  The clamp-enable register shifts with a VDD      Clamp enable gated with ``scan_mode`` in the    Scan shift simulation of all eight chains (not
@@ -46,24 +47,25 @@ Second review
 =====  ========  ===============================================  ==============================================  ==============================================
 id     severity  failing case                                     fix                                             covered by
 =====  ========  ===============================================  ==============================================  ==============================================
-S1     serious   An immediate isolation change, taken while the   The immediate rule applies only when no row or  Bench run ``test=game_mode``.
-                 consistency stages are empty but a row is in     flush is open at the ingress and no slot is in
-                 the median, is undone by that row's older flag.  any stage up to the egress register.
-S2     serious   A fast re-entry into game mode reads a stale     Four-phase handshake on ``pm_iso`` and          Bench run ``test=game_mode``, shortest legal
-                 ``pm_iso_ack`` and cuts VDD_SW with the clamps   ``pm_sw_rst_n``, stated in the port protocol.   re-entry.
-                 open.
-S3     serious   A ``pm_rst_n`` pulse alone, with VDD_SW off,     The ``pm_iso`` register, its synchronizer and   Bench run ``test=resets``, with the region
-                 resets the ``pm_iso`` register to 0 and opens    the clamp enable reset to isolated and stay so  isolated.
-                 the clamps on the unpowered region.              until a low ``pm_iso`` is sampled.
+S1     serious   An immediate isolation change, taken while the   The immediate rule applies only when no row or  Bench run ``test=game_mode``: the request
+                 consistency stages are empty but a row is in     flush is open at the ingress and no slot is in  reaches vclk about 4 cycles after a forward
+                 the median, is undone by that row's older flag.  any stage up to the egress register.            row starts on an empty pipeline.
+S2     serious   A fast re-entry into game mode reads a stale     Four-phase handshake on ``pm_iso`` and          Bench run ``test=game_mode``: shortest
+                 ``pm_iso_ack`` and cuts VDD_SW with the clamps   ``pm_sw_rst_n``, stated in the port protocol.   re-entry with the handshake, and a check that
+                 open.                                                                                            the clamps are closed whenever ``pm_sw_rst_n``
+                                                                                                                  falls on a high ``pm_iso_ack``.
+S3     serious   A ``pm_rst_n`` pulse alone, with VDD_SW off,     The ``pm_iso`` register, its synchronizer and   Bench run ``test=resets_off``: ``rst_n`` and
+                 resets the ``pm_iso`` register to 0 and opens    the clamp enable reset to isolated and stay so  ``pm_rst_n`` alone in mid-traffic with VDD_SW
+                 the clamps on the unpowered region.              until a low ``pm_iso`` is sampled.              off. Also ``test=resets_isolated``.
 S4     serious   Buffers that repair and the clock tree add       New cells on region-internal nets join the      Not built yet: the flow's region assignment
                  between region flops get top-level names, sit    region's group and supply after every repair,   and the netlist check belong to the first
                  outside the fence on VDD and are fed by          tree and ECO step, and a netlist check holds    routed run.
                  unclamped region nets.                           that clamps are the only VDD loads of region
                                                                   nets.
-S5     moderate  Settings sent during a field-end flush may       Both flush rows use the bank of the field's     Bench run ``test=settings``.
-                 reach only the second flush row.                 last input row.
-S6     moderate  With 16-block rows a configuration beat after    Three setting banks, so a row's bank outlives   Bench run ``test=settings`` at W = 16.
-                 the flush cycles changes the settings of the     every slot of that row.
+S5     moderate  Settings sent during a field-end flush may       Both flush rows use the bank of the field's     Bench run ``test=settings``: settings inside
+                 reach only the second flush row.                 last input row.                                 every field-end flush.
+S6     moderate  With 16-block rows a configuration beat after    Three setting banks, so a row's bank outlives   Bench run ``test=settings`` at W = 16 and 24,
+                 the flush cycles changes the settings of the     every slot of that row.                         settings after every row.
                  row before it.
 =====  ========  ===============================================  ==============================================  ==============================================
 

@@ -31,12 +31,21 @@ file                            contents
                                 undefined read data without chip enable
 ==============================  ===========================================================
 
-The bench drives the ports at falling edges and samples them at rising edges.
-``vclk`` takes its period from ``+period_ns``. ``pm_clk`` runs at 20 ns with an
-offset of 3.7 ns, so its edges drift against ``vclk`` through the run. The bench
-cannot read the design's parameter and assumes the default of 9 median
-candidates. The stimulus comes from the bench's own random generator, seeded
-by ``+seed``, so a run repeats exactly on every simulator.
+The bench writes its drive values at falling edges and samples the ports at
+rising edges. ``vclk`` takes its period from ``+period_ns``. ``pm_clk`` runs at
+20 ns with an offset of 3.7 ns, so its edges drift against ``vclk`` through the
+run. The bench cannot read the design's parameter and assumes the RTL default of
+5 median candidates. The stimulus comes from the bench's own random generator,
+seeded by ``+seed``, so a run repeats exactly on every simulator.
+
+The design's inputs are module signals of ``mvpp_tb``, copied from the
+interface a quarter of a ``vclk`` period after each falling edge of ``vclk``
+(and 1 ns after each falling edge of ``pm_clk`` for the power-manager inputs).
+The class must never write a signal that the design reads directly, because
+Verilator 5.046 does not re-evaluate the design's combinational logic after a
+write through a virtual interface. With direct writes, the ingress never saw a
+configuration beat (its ``config_beat`` was computed only once, at time 0), and
+every run failed on its first row.
 
 The bench keeps its own copies of the two-flop reset synchronizers of both
 clock domains and of the power manager's request registers. The model steps
@@ -60,9 +69,7 @@ that it holds, so a target row that the buffer does not hold reads as invalid.
 Worked cases at the start of every run prove the arithmetic rules: rounding of
 the weighted mean with halves away from zero, the arithmetic shift of the
 coarse average, the target's coarse column, the cost weights, replacement at
-``d > T`` only, the tie rule of the median, and the three classes. A second,
-independent reading of the specification in Python matched the model on the
-first two output rows of the workload (3,840 words).
+``d > T`` only, the tie rule of the median, and the three classes.
 
 Asynchronous events
 -------------------
@@ -73,13 +80,13 @@ its exact cycle is not specified. The model therefore works with three values
 reads "either" when its ``pm_clk`` register changed within a window around the
 cycle where it is used.
 
-==============================================  ================================
-use                                             window (vclk cycles)
-==============================================  ================================
-isolation copied at a row's first slot          4 before
-domain reset seen by a slot in the region       9 before to 3 after
-acknowledge source sampled at a ``pm_clk`` edge  8 before to 8 after
-==============================================  ================================
+================================================  ====================
+use                                               window (vclk cycles)
+================================================  ====================
+isolation copied at a row's first slot            4 before
+domain reset seen by a slot in the region         9 before to 3 after
+acknowledge source sampled at a ``pm_clk`` edge   8 before to 8 after
+================================================  ====================
 
 A forward output whose class depends on an "either" value is checked with
 class 0 accepted as well, and every other field exact. Each run prints the
@@ -127,54 +134,86 @@ row, two flush rows and the other field's row, 4 x 1,922 = 7,688 cycles.
 Runs
 ====
 
-=======================  ====================================================================
-run                      coverage
-=======================  ====================================================================
-``test=workload``        Row length 1,920, fields of 16 and 20 rows, rows at the minimum gap
-                         with both field ends, forward row first in each period. High-motion
-                         noise (global motion of 420 and 510 quarter-pel, noise of 160 and 32
-                         quarter-pel, 8% outliers) with targets mostly inside the checked
-                         coarse rows, so the fetch path is busy on every forward cycle. This
-                         run gives the activity for power.
-``test=short_on``        Row lengths 16 to 64, heights 16 to 24, idle cycles inside rows,
-                         random gaps and period order, settings changed between rows.
-``test=short_off``       As ``short_on`` with ``pm_iso`` high and ``pm_sw_rst_n`` low from
-                         reset (func_off): every class 0.
-``test=game_mode``       R4. Entering and leaving game mode twice mid-stream at the minimum
-                         row gap, at row length 64, each request placed at a row start so
-                         that it settles before the next row start. Then on an idle stream,
-                         including the shortest re-entry (``pm_iso`` raised at the first
-                         ``pm_clk`` edge after ``pm_iso_ack`` falls), a frame in game mode,
-                         and leaving it mid-stream.
-``test=settings``        R5. Settings written after every row: half the time two settings in
-                         the two flush cycles (minimum gap), otherwise all six. Settings
-                         written inside field-end flush rows, which must apply from the next
-                         input row. Row length rewritten in mid-frame and right after each
-                         field-end flush, at row lengths 16, 24 and 32.
-``test=heights``         R6. Heights 16 and 20 leave ``out_error`` low. A last-row flag at
-                         height 18, backward and then forward, sets it, and the fields go on
-                         to 20.
-``test=region_reset``    R3. Domain reset asserted before backward row 8 and released before
-                         backward output row 12 + k, k = 0 to 3, so coarse row 3 becomes valid
-                         only for k = 0. For k = 0 the row starts with the port change, so its
-                         first output reaches the region about 10 cycles after the reset ends.
-``test=resets``          Each reset alone in mid-traffic. ``rst_n`` inside a backward row after
-                         a protocol error: outputs stop, ``out_error`` clears, beats during the
-                         reset and its synchronizer cycles are ignored, the first accepted beat
-                         is a configuration beat in the third cycle, and the next frame runs on
-                         the reset values. ``pm_rst_n`` during backward row 15 and
-                         ``pm_sw_rst_n`` during backward row 14 of later frames. ``pm_rst_n`` on
-                         an idle stream with a new request presented for the third ``pm_clk``
-                         edge, which must be acknowledged two edges later.
-``test=resets_isolated`` As ``resets`` with ``pm_iso`` high throughout.
-``test=protocol``        P1 to P10, each after its own ``rst_n``, with the stated behaviour
-                         checked through the outputs. P10 uses a backward field of 1,084 rows
-                         at row length 16.
-=======================  ====================================================================
+=========================  ======================================================================
+run                        coverage
+=========================  ======================================================================
+``test=workload``          Row length 1,920, one frame of 16 rows per field, rows at the minimum
+                           gap with both field ends, forward row first in each period, so it
+                           holds the densest period. High-motion noise (global motion of 420
+                           quarter-pel, noise of 160 and 32 quarter-pel, 8% outliers), so every
+                           forward vector away from the field's edges fetches a checked
+                           coarse cell. This run gives the activity for power.
+``test=short_on``          Row lengths 16 to 64, heights 16 to 24, idle cycles inside rows,
+                           random gaps and period order, settings changed between rows.
+``test=short_off``         As ``short_on`` with ``pm_iso`` high and ``pm_sw_rst_n`` low from
+                           reset (func_off): every class 0.
+``test=game_mode``         R4. Entering and leaving game mode twice mid-stream at the minimum
+                           row gap, at row length 64, each request placed at a row start so
+                           that it settles before the next row start. Then on an idle stream,
+                           including the shortest re-entry (S2, ``pm_iso`` raised at the first
+                           ``pm_clk`` edge after ``pm_iso_ack`` falls), a frame in game mode,
+                           and leaving it mid-stream. In the last frame (row length 48),
+                           ``pm_iso`` rises and later falls so that the request reaches
+                           ``vclk`` about 4 cycles after the first beat of a forward row that
+                           follows an empty pipeline (S1): the clamps must keep the row's own
+                           flag and change only once the row has drained. Whenever the power
+                           manager lowers ``pm_sw_rst_n`` on a high ``pm_iso_ack``, the model's
+                           clamp enable must already be closed.
+``test=settings``          R5, S5, S6. Settings written after every row: half the time two
+                           settings in the two flush cycles (minimum gap), otherwise all six.
+                           Settings written inside field-end flush rows, which must apply from
+                           the next input row. Row length rewritten in mid-frame and right
+                           after each field-end flush, at row lengths 16, 24 and 32.
+``test=heights``           R6. Heights 16 and 20 leave ``out_error`` low. A last-row flag at
+                           height 18, backward and then forward, sets it, and the fields go on
+                           to 20.
+``test=region_reset``      R3. Domain reset asserted before backward row 8 and released before
+                           backward output row 12 + k, k = 0 to 3, so coarse row 3 becomes valid
+                           only for k = 0. For k = 0 the row starts with the port change, so its
+                           first output reaches the region about 10 cycles after the reset ends.
+``test=resets``            Each reset alone in mid-traffic. ``rst_n`` inside a backward row after
+                           a protocol error: outputs stop, ``out_error`` clears, beats during the
+                           reset and its synchronizer cycles are ignored, the first accepted beat
+                           is a configuration beat in the third cycle, and the next frame runs on
+                           the reset values. ``pm_rst_n`` during backward row 15 and
+                           ``pm_sw_rst_n`` during backward row 14 of later frames. ``pm_rst_n`` on
+                           an idle stream with a new request presented for the third ``pm_clk``
+                           edge, which must be acknowledged two edges later.
+``test=resets_isolated``   As ``resets`` with ``pm_iso`` high throughout, so a clamp that
+                           opens shows in the forward classes.
+``test=resets_off``        S3. As ``resets`` in game mode (``pm_iso`` high and ``pm_sw_rst_n``
+                           low throughout, VDD_SW taken as off), without the domain-reset step.
+                           ``rst_n`` alone and ``pm_rst_n`` alone must leave ``pm_iso_ack`` at
+                           1 and every forward class at 0.
+``test=protocol``          P1 to P10, each after its own ``rst_n``, with the stated behaviour
+                           checked through the outputs. P10 uses a backward field of 1,084 rows
+                           at row length 16.
+=========================  ======================================================================
 
 Each run also checks the acknowledges and the class of every forward output, so
 the isolation cases are covered by ``short_off``, ``game_mode``,
-``resets_isolated`` and the ``pm_rst_n`` steps of ``resets``.
+``resets_isolated``, ``resets_off`` and the ``pm_rst_n`` steps of ``resets``.
+
+Faulty designs
+--------------
+
+Each case of the second design review was checked once against a copy of the
+RTL with the fault put back, built outside the repository. The runs named
+below fail on it and pass on the RTL.
+
+=====  =========================================================  =================  ==============================================
+case   fault in the copy                                          run                first failure
+=====  =========================================================  =================  ==============================================
+S1     clamp enable follows the request whenever no slot entered  ``game_mode``      cycle 11,929: ``pm_iso_ack 1, expected 0``
+       in the last 20 to 29 cycles (consistency stages empty)
+S2     ``pm_iso_ack`` taken from the synchronized request         ``game_mode``      cycle 1,567: domain reset requested on an
+       instead of the clamp enable                                                   isolation acknowledge while the clamps are open
+S3     ``pm_iso`` register resets to 0                            ``resets_off``     cycle 2,594: ``pm_iso_ack 0, expected 1``
+S5     the bank of the field's last row reloaded from the         ``settings``       cycle 665: smoothed vector of backward output
+       shadow registers at the second flush row                                      row 14
+S6     two setting banks instead of three                         ``settings``       cycle 614: class 2 instead of 3 in forward
+                                                                                     output row 0
+=====  =========================================================  =================  ==============================================
 
 Not covered here: other values of ``MEDIAN_CANDIDATES``, the scan modes, and
 the region's unknown state while ``VDD_SW`` is off, which the four-state
