@@ -1,10 +1,14 @@
 include = "signoff/mvpp.limits.toml"
+name = "mvpp-$stage"
 design = "design.json"
 patience = 4
 
-# CI judges the placed database with layout = "3_place"
+# CI judges the placed database with stage = "placed" and layout = "3_place".
+# The name follows the stage, so that the open items of the final database
+# never cover a failure in CI.
 [vars]
 results = "build/flow/results/asap7/mvpp/main"
+stage = "final"
 layout = "6_final"
 
 [files]

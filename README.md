@@ -29,7 +29,28 @@ installs what a fresh machine lacks.
 
 ## Test
 
-TEST_COMMAND
+`make test` is the test command. It runs the sign-off command's lock, design
+and bench checks, so every run of the testbench that `design.json` lists is
+simulated on the RTL. Its verdict is SIGNOFF PARTIAL when those checks pass.
+
+`make ci` runs everything that CI runs, and `.ci/run` installs the packages that
+it needs and then calls `make test` and `make ci-flow`. The second target takes
+the flow through placement and fails on an unconstrained endpoint, a constraint
+that matches nothing, an illegal placement or macro, or a supply pin off its
+grid, and holds the placed design to the floorplan and scan targets.
+
+| target | what it runs | results |
+|---|---|---|
+| `make test` | `signoff run --only lock,design,bench` | `build/signoff/test` |
+| `make early` | `signoff run --early` on the placed database, every mode | `build/signoff/early` |
+| `make placed` | `signoff run --only placement,macros,grid` on the placed database | `build/signoff/placed` |
+| `make flow-check` | the floorplan and scan check of the placed database | printed |
+| `make ci` | `make test`, then `make ci-flow`: the flow through placement, `early`, `placed` and `flow-check` | |
+| `make signoff` | fails for now, because the flow stops after placement | |
+
+The flow runs on the cores in `FLOW_CPUS` (0-7 by default) with
+`FLOW_THREADS` threads (8), and a run repeats exactly only at the same thread
+count. Open items stand in `tb/pending` and `signoff/pending`.
 
 ## Layout of the repository
 
