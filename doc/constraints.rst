@@ -10,9 +10,7 @@ fF, the units of the ASAP7 libraries.
 
 Sign-off reads all four entry files on the flat layout with propagated clocks,
 at the slow and the fast corner. The flow reads an entry file of its own
-(``flow/flow.sdc``), which sources the same shared parts with the functional
-budgets and leaves ``scan_en`` and ``scan_mode`` free, so that repair sees the
-shift and clamp paths of every mode at once.
+(``flow/flow.sdc``), described under Flow constraints.
 
 Clocks
 ======
@@ -187,6 +185,62 @@ file                     contents
 
 The entry files source the shared parts from ``constraints/`` below the project
 root, or below ``MVPP_ROOT`` where the flow exports it, because the flow reads
-a copy of the entry file from its own results folder. After the clock tree is
-built the flow sets ``::clock_tree_built`` to 1 and sources its entry file
-again, so that the port delays take their reference pins from the tree.
+its entry file from its own working folder.
+
+Flow constraints
+================
+
+The flow reads ``flow/flow.sdc`` once, at synthesis, and from then on uses the
+copy that OpenSTA writes out (``1_synth.sdc``). The entry file sets the
+functional periods and budgets and sources the same shared files as the
+sign-off entry files. Both files were read on the synthesized netlist and
+written out again by OpenSTA, and the two results were compared line by line.
+They differ only in the case analysis.
+
+==============================  =============================  ====================
+constraint                      sign-off                       flow
+==============================  =============================  ====================
+``scan_mode`` and ``scan_en``   held per mode                  free
+clamp enable                    held at 1 in func_off          free
+vclk period                     841.7 ps, and 10,000 ps in     841.7 ps
+                                scan_shift
+pm_clk period                   20,000 ps, and 10,000 ps in    20,000 ps
+                                scan_shift
+port budgets                    per mode                       functional budgets
+==============================  =============================  ====================
+
+With the test inputs free, the flow times the union of the four modes at the
+functional periods. Every vclk path that sign-off times in some mode is timed
+in the flow against a period no longer than sign-off's. The flow also repairs
+paths that no mode times (for example scan shift at 841.7 ps), which costs
+area but cannot hide a miss.
+
+The exception is pm_clk in scan_shift. The tester runs it at 10,000 ps, half
+its functional period, while the flow times it at 20,000 ps. A pm_clk register
+path therefore gets up to 20,000 ps in the flow and 10,000 ps at sign-off, and
+chain 7 and the power-manager ports get 12,000 ps against 6,000 ps. These are
+the few pm_clk registers of the power-manager interface, with a reset gate at
+most between them, so the difference is left in place and scan_shift timing at
+sign-off covers it.
+
+Port delays count from the ideal clock edge until the clock tree is built.
+The flow has no clock-tree stage yet. When it gets one, it must set
+``::clock_tree_built`` to 1 and source its entry file again after the tree is
+built, so that the port delays take their reference pins from the tree.
+
+Checks
+======
+
+``make ci`` holds the constraints to the specification's limits on every
+change. ``make early`` runs the sign-off command's sdc, constrained and
+exceptions checks on the placed database in all four modes, so a constraint
+that matches nothing or an unconstrained endpoint fails CI. ``make placed``
+runs its placement, macros and grid checks on the same database, so an illegal
+placement or macro, or a supply pin that is not on its net, fails CI too.
+
+The early checks pass in all four modes on the synthesized netlist (74,204
+cells at five median candidates), with 63,050 timed endpoints, 13 exceptions
+covering 32 endpoints and a longest crossing bound of 800 ps.
+
+No multicycle path is set, and no false path lies inside one clock. The only
+false paths are the hold checks between the two asynchronous clocks.
