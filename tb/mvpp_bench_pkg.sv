@@ -407,10 +407,26 @@ package mvpp_bench_pkg;
       return clamp(value, -1024, 1023);
     endfunction
 
-    function logic [29:0] make_vector(int dir);
+    // a checkerboard of backward motion by coarse cell, with forward vectors that
+    // point back into the cells of the positive sign
+    bit stripes;
+
+    function logic [29:0] make_vector(int dir, int x = 0, int y = 0);
       motion_t value;
-      value.x = limit_component(base_x[dir] + random_range(-noise_x, noise_x));
-      value.y = limit_component(base_y[dir] + random_range(-noise_y, noise_y));
+      int      sign_x;
+      int      sign_y;
+      sign_x = (x / 4) % 2 == 0 ? 1 : -1;
+      sign_y = (y / 4) % 2 == 0 ? 1 : -1;
+      if (stripes && dir == 0) begin
+        value.x = sign_x * 256 + random_range(-8, 8);
+        value.y = sign_y * 64 + random_range(-8, 8);
+      end else if (stripes) begin
+        value.x = -256 + random_range(-40, 40);
+        value.y = -64 + random_range(-40, 40);
+      end else begin
+        value.x = limit_component(base_x[dir] + random_range(-noise_x, noise_x));
+        value.y = limit_component(base_y[dir] + random_range(-noise_y, noise_y));
+      end
       if (chance(outlier_percent)) begin
         value.x = random_range(-1024, 1023);
         value.y = random_range(-1024, 1023);
@@ -532,7 +548,7 @@ package mvpp_bench_pkg;
         beat = garbage();
         beat[39] = 0;
         beat[35] = x == 0;
-        beat[29:0] = make_vector(dir);
+        beat[29:0] = make_vector(dir, x, y);
         if (x == 0) begin
           beat[34:30] = index_dir == dir && index_y == y ? index_value[4:0] : y[4:0];
           beat[36] = last;
@@ -723,6 +739,19 @@ package mvpp_bench_pkg;
         new_frame_settings(widths[f]);
         send_frame(heights[random_range(0, 2)]);
       end
+
+      // A target one coarse cell off reads the opposite sign, so it turns a consistent
+      // vector into an occluded one. The median keeps every centre and the smoothing
+      // keeps the edges between cells.
+      stripes = 1;
+      settings_percent = 0;
+      outlier_percent = 0;
+      cost_low = 0;
+      cost_high = 40;
+      frame_width = 64;
+      send_settings('{64, 4, 4095, 4, 3, 100, 20}, 1);
+      send_frame(16);
+      stripes = 0;
     endtask
 
     // game mode, mid-stream at the minimum gap and on an idle stream
@@ -1308,6 +1337,7 @@ package mvpp_bench_pkg;
       pm_issue_cycle = 0;
       pm_at_row_start = 0;
       flush_settings = 0;
+      stripes = 0;
       frame_index = 0;
       next_width = 16;
       order_mode = 2;
