@@ -51,10 +51,10 @@ module mvpp_tb;
     forever #10 ports.pm_clk = ~ports.pm_clk;
   end
 
-  // The design's combinational logic is not re-evaluated by Verilator 5.046 after a
-  // write through a virtual interface, so the design never reads a member that the
-  // bench class writes. The copies follow each write by a quarter of a vclk period
-  // or 1 ns of pm_clk, well before the next sampling edge.
+  // After a write through a virtual interface, Verilator 5.046 misses some of the
+  // design's combinational logic, so the design never reads a member that the bench
+  // class writes. The copies follow each write by a quarter of a vclk period or
+  // 1 ns of pm_clk, well before the next sampling edge.
   always @(negedge ports.vclk) begin
     #(vclk_period / 4.0);
     rst_n = ports.rst_n;
