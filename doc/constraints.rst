@@ -128,12 +128,17 @@ case analysis 1 on ``scan_en``           scan_shift      scan flip-flops take th
 case analysis 1 on                       func_off        VDD_SW is off and the clamps hold the region's
 ``u_clamp/u_enable_and/Y``                               outputs at 0
 maximum delay of 800 ps, ignoring        all             asynchronous crossing into the first stage of a
-clock latency, from pm_clk to the                        two-flop synchronizer
-vclk synchronizers and from vclk to
-the pm_clk synchronizers
+clock latency, from pm_clk to vclk                       two-flop synchronizer, the only endpoints between
+and from vclk to pm_clk                                  the clocks
 false path for hold on the same          all             no hold relation exists between asynchronous
 crossings                                                clocks
 =======================================  ==============  ==================================================
+
+The bound is set between the two clocks rather than on the synchronizer flops,
+because the scan swap rebuilds every flop under its own name and an exception
+that named the old instances would lose its endpoints and widen to every path
+from the clock. Timing reports on the placed design list only the four
+synchronizer first stages between the clocks.
 
 The crossing bound of 800 ps keeps the path from the launching register to the
 synchronizer's first stage within one vclk period, inside the specification's
