@@ -303,10 +303,20 @@ for {set chain 0} {$chain < 8} {incr chain} {
     while {[llength $pending] > 0 && $clamp_input == ""} {
       set pending [lassign $pending driver]
       set inst [$driver getInst]
-      if {![string match "u_clamp/*" [$inst getName]] || [lsearch $visited $inst] >= 0} {
+      if {[lsearch $visited $inst] >= 0} {
         continue
       }
       lappend visited $inst
+      # synthesis may leave a top-level buffer between the clamp and the port
+      if {![string match "u_clamp/*" [$inst getName]]} {
+        if {[string match "BUF*" [[$inst getMaster] getName]]} {
+          set upstream [driver_of [[$inst findITerm A] getNet]]
+          if {$upstream != "NULL"} {
+            lappend pending $upstream
+          }
+        }
+        continue
+      }
       foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] != "NULL"} {
           if {[tie_driven [$iterm getNet]]} {
