@@ -218,3 +218,137 @@ S6     two setting banks instead of three                         ``settings``  
 Not covered here: other values of ``MEDIAN_CANDIDATES``, the scan modes, and
 the region's unknown state while ``VDD_SW`` is off, which the four-state
 power-cycle simulation of the netlist covers.
+
+Own checks
+==========
+
+Two short simulations in Icarus Verilog cover what the sign-off command does
+not judge: unknown control outputs after reset, and the scan chains. Both use
+the platform's ASAP7 cell models, read from
+``$FLOW_HOME/platforms/asap7/verilog/stdcell`` at run time, and the macro models
+of the testbench. Every register and every macro word starts unknown. A check
+that cannot run fails, whether a tool, file or report line is missing, a line
+cannot be parsed, or a tool crashes or times out. Each check writes its files
+under ``build/own_checks/``.
+
+.. code-block:: text
+
+   python3 scripts/reset_xcheck.py    # about 1.5 minutes
+   python3 scripts/scan_shift.py      # about 3.5 minutes, on 3_place.odb
+   tests/bad_inputs.sh                # both checks on their bad inputs, about 10 minutes
+
+Reset check
+-----------
+
+``scripts/reset_xcheck.py`` writes the RTL as one flat Verilog netlist with
+Yosys (``read_slang``, ``proc``, ``pmuxtree``, ``memory``) and simulates it with
+``scripts/reset_xcheck.sv``. No optimization pass runs, so every reset and
+enable stays a multiplexer that passes an unknown select on to its output. An
+optimized netlist would fold them into flip-flops written as if-statements,
+which take an unknown reset as false.
+
+The control outputs are the ports that carry meaning in every cycle.
+``out_data`` is read only with ``out_valid``, and ``scan_out`` carries chain
+contents, which are data, and is read only with ``scan_mode`` high.
+
+===================  ========  ============================
+port                 domain    meaning
+===================  ========  ============================
+``out_valid``        vclk      qualifies ``out_data``
+``out_error``        vclk      sticky protocol error
+``pm_iso_ack``       pm_clk    isolation acknowledge
+``pm_sw_rst_ack``    pm_clk    domain-reset acknowledge
+===================  ========  ============================
+
+Both clocks run from time 0, and both resets start low. A domain's reset has
+acted at the third rising edge of its clock with its reset port low, two edges
+for the synchronizer and one for the registers behind it. From that edge on,
+each control output of the domain is sampled at every falling edge of ``vclk``
+until the run ends, and a single X or Z sample fails the check. Once both
+resets are released, three backward rows of 1,920 beats (the reset row length)
+follow at the minimum gap. Rows 0 and 1 read line-buffer words that were never
+written, and output row 0 leaves while row 2 arrives. Every beat carries the
+same vector, because changing data would make the run about fifteen times
+slower and does not change which values are unknown.
+
+==============  ==============  ==============  ====================  =======  =======  ============
+scenario        ``rst_n`` low   ``pm_rst_n``    ``pm_iso``,           cycles   outputs  unknown
+                                low             ``pm_sw_rst_n``                         samples
+==============  ==============  ==============  ====================  =======  =======  ============
+``vclk_first``  3 vclk edges    3 pm_clk edges  0, 1                  6,046    1,920    0
+``pm_first``    240 vclk edges  3 pm_clk edges  1, 0                  6,211    1,920    0
+==============  ==============  ==============  ====================  =======  =======  ============
+
+In ``vclk_first`` the vclk domain runs for about 50 ns before the pm_clk
+registers take their reset values, so both requests cross into vclk as X for
+that time. In ``pm_first`` the pm_clk domain leaves reset first, and its
+acknowledges sample vclk registers that are still held in reset.
+
+``tests/cases/reset_drop.py`` removes the reset term of the sticky error
+register (``u_ingress.error``) from a copy of the netlist, and the check fails
+on that copy:
+
+.. code-block:: text
+
+   reset_xcheck: vclk_first: out_error=x first at 2526 ps
+   vclk_first       6046     1920              0           6046              0              0
+   reset_xcheck: pm_first: out_error=x first at 2526 ps
+   pm_first         6211     1920              0           6211              0              0
+   reset_xcheck: FAIL 12257 unknown samples of control outputs after reset
+
+Scan shift
+----------
+
+``scripts/scan_shift.py`` writes the placed database (``3_place.odb``) as
+Verilog with OpenROAD, and reads the chain report ``scan_chains.txt`` that the
+stitching step leaves in the same results folder. Every SDFH cell in the
+netlist must stand exactly once in the report. The testbench
+``scripts/scan_shift.sv`` drives both clock ports with the 10 ns shift clock,
+holds ``scan_mode`` and ``scan_en`` high, and shifts 64 random bits followed
+by zeros into every ``scan_in``, for the length of the longest chain plus 64
+cycles. A chain of L flops shows its input at ``scan_out`` L cycles later,
+inverted when L is odd, because SDFH has only QN. Every bit from cycle L to the
+end must match, and an unknown bit counts as a mismatch. For a chain that fails,
+the delay at which the pattern does match, if there is one, is printed as its
+measured length.
+
+Only RVT models ship with the platform. LVT and SLVT cells are simulated by
+wrappers around the RVT model of the same cell, which the script writes under
+``build/``. The simulation has no delays, and the placed netlist has no clock
+tree. On a netlist with a clock tree, a flop behind more clock buffers than its
+predecessor in the chain could take the new value in the same edge, so the
+check is run on the placed database only.
+
+=======  ========  =======  ======  ========  =====================
+chain    supply    clock    flops   measured  bits compared
+=======  ========  =======  ======  ========  =====================
+0        VDD       vclk     1,973   1,973     64
+1        VDD       vclk     1,973   1,973     64
+2        VDD       vclk     1,973   1,973     64
+3        VDD       vclk     1,973   1,973     64
+4        VDD       vclk     1,973   1,973     64
+5        VDD       vclk     1,972   1,972     65
+6        VDD_SW    vclk     1,269   1,269     768
+7        VDD       pm_clk   8       8         2,029
+=======  ========  =======  ======  ========  =====================
+
+Every chain shifted without a mismatch or an unknown bit, 13,114 flops in all,
+on the placed database of the main flow variant at five median candidates.
+Chain 6 leaves through its clamp, which ``scan_mode`` holds open.
+
+``tests/cases/scan_cut.py`` leaves the scan input of the middle flop of chain 3
+(position 986 of 1,973) open in a copy of the netlist, and the check fails on
+that copy:
+
+.. code-block:: text
+
+   chain  report  measured  compared  mismatches  unknown
+       2    1973      1973        64           0        0
+       3    1973      none        64          64       64
+       4    1973      1973        64           0        0
+   scan_shift: FAIL 1 of 8 chains do not shift as the chain report lists them
+
+Not checked here: scan capture, the order of the flops within a chain, and the
+reset check on a gate-level netlist. The placed netlist simulates at about 16
+cycles per second in Icarus, so the two reset scenarios would take over ten
+minutes there.
