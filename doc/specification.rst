@@ -348,22 +348,30 @@ Latency
 The latency is counted from the input beat that completes an output's
 smoothing window, input (x + 2, y + 2) for output (x, y), or from the flush
 slot that stands for it, to the output. A beat with ``in_valid`` high in cycle
-t gives its output with ``out_valid`` high in cycle t + 29, through 29 register
-stages. A flush slot stands in the cycle in which the ingress generates it. The
-latency is fixed, and the same in both functional modes. The stages are:
+t gives its output with ``out_valid`` high in cycle t + 30, through 30 register
+stages. A flush slot counts from the flush cycle that it fills, as defined under
+flushes and required idle time. The latency is fixed, and the same in both
+functional modes. The stages are:
 
 =================  ======
 unit               stages
 =================  ======
-ingress            1
+ingress            2
 median window      1
 median             8
 smoothing window   1
 smoothing          11
 consistency        6
 egress             1
-total              29
+total              30
 =================  ======
+
+The first ingress stage registers ``in_valid`` and ``in_data`` as they arrive,
+because the source's output delay leaves too little of the cycle for any
+decode. The line buffers, the smoothing window, the consistency stages and the
+egress decode each slot's control a cycle ahead, from the tag that enters the
+stage before theirs, and keep the result in registers next to the logic that
+uses it.
 
 The vector lane runs beside the consistency stages in an alignment delay on
 VDD, and meets the class at the egress register. The class lane passes the same
@@ -594,7 +602,7 @@ logic per stage                   841.7 ps less 25 ps uncertainty, 5% derate,   
                                   clock-to-output and setup
 macro stage                       218 ps clock-to-output and 50 ps setup, both            registered at
                                   derated 10%                                             the pins
-latency                           29 stages against a limit of 30                         1 cycle 
+latency                           30 stages against a limit of 30                         0 cycles
 crossing bound                    800 ps against the limit of 840 ps                      40 ps
 static IR drop                    3% at 1.25 times the workload's power                   2.4% at the
                                                                                           workload

@@ -1,6 +1,6 @@
 package mvpp_model_pkg;
 
-  localparam int LATENCY = 29;
+  localparam int LATENCY = 30;
   // slots reach the model's region step at the last cycle before their output is
   // checked, and the bench gives it the domain reset seen 3 cycles earlier
   localparam int REGION_DELAY = LATENCY - 1;

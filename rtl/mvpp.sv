@@ -26,6 +26,7 @@ module mvpp
 );
 
   logic      reset;
+  tag_t      slot_tag;
   tag_t      ing_tag;
   vector_t   ing_vec;
   settings_t banks [BANKS];
@@ -39,6 +40,7 @@ module mvpp
   vector_t   ib_above2;
   vector_t   ib_above1;
 
+  tag_t      med_slot_tag;
   tag_t      med_tag;
   vector_t   med_vec;
 
@@ -49,6 +51,7 @@ module mvpp
   vector_t   ml_above2;
   vector_t   ml_above1;
 
+  tag_t      smo_slot_tag;
   tag_t      smo_tag;
   vector_t   smo_vec;
 
@@ -80,6 +83,7 @@ module mvpp
     .in_valid(in_valid),
     .in_data(in_data),
     .iso_request(iso_request),
+    .slot_tag(slot_tag),
     .ing_tag(ing_tag),
     .ing_vec(ing_vec),
     .banks(banks),
@@ -95,7 +99,7 @@ module mvpp
     .clk(vclk),
     .reset(reset),
     .scan_en(scan_en),
-    .tag(ing_tag),
+    .slot_tag(slot_tag),
     .data(ing_vec),
     .banks(banks),
     .above2(ib_bwd_above2),
@@ -109,7 +113,7 @@ module mvpp
     .clk(vclk),
     .reset(reset),
     .scan_en(scan_en),
-    .tag(ing_tag),
+    .slot_tag(slot_tag),
     .data(ing_vec),
     .banks(banks),
     .above2(ib_fwd_above2),
@@ -131,6 +135,7 @@ module mvpp
     .above2(ib_above2),
     .above1(ib_above1),
     .banks(banks),
+    .med_slot_tag(med_slot_tag),
     .med_tag(med_tag),
     .med_vec(med_vec)
   );
@@ -143,7 +148,7 @@ module mvpp
     .clk(vclk),
     .reset(reset),
     .scan_en(scan_en),
-    .tag(med_tag),
+    .slot_tag(med_slot_tag),
     .data(med_vec),
     .banks(banks),
     .above2(ml_bwd_above2),
@@ -157,7 +162,7 @@ module mvpp
     .clk(vclk),
     .reset(reset),
     .scan_en(scan_en),
-    .tag(med_tag),
+    .slot_tag(med_slot_tag),
     .data(med_vec),
     .banks(banks),
     .above2(ml_fwd_above2),
@@ -172,11 +177,13 @@ module mvpp
     .clk(vclk),
     .reset(reset),
     .scan_en(scan_en),
+    .med_slot_tag(med_slot_tag),
     .med_tag(med_tag),
     .med_vec(med_vec),
     .above2(ml_above2),
     .above1(ml_above1),
     .banks(banks),
+    .smo_slot_tag(smo_slot_tag),
     .smo_tag(smo_tag),
     .smo_vec(smo_vec)
   );
@@ -186,6 +193,7 @@ module mvpp
     .clk(vclk),
     .region_reset(region_reset),
     .scan_en(scan_en),
+    .smo_slot_tag(smo_slot_tag),
     .smo_tag(smo_tag),
     .smo_vec(smo_vec),
     .banks(banks),
@@ -208,6 +216,7 @@ module mvpp
     .clk(vclk),
     .reset(reset),
     .scan_en(scan_en),
+    .smo_slot_tag(smo_slot_tag),
     .smo_tag(smo_tag),
     .smo_vec(smo_vec),
     .class_in(clamped_class),

@@ -5,6 +5,7 @@ module mvpp_consistency
   input  logic       region_reset,
   input  logic       scan_en,
   // verilator lint_off UNUSEDSIGNAL
+  input  tag_t       smo_slot_tag,
   input  tag_t       smo_tag,
   // verilator lint_on UNUSEDSIGNAL
   input  vector_t    smo_vec,
@@ -40,6 +41,8 @@ module mvpp_consistency
   logic region_active;
 
   // S20 slot decode
+  logic [10:0] next_row_length;
+  logic        row_end;
   logic [10:0] row_length;
   logic        output_slot;
   logic        fill_slot;
@@ -141,8 +144,16 @@ module mvpp_consistency
   );
 
   // output block and coarse row
+  // The slot's range tests are made a cycle ahead from the tag entering the
+  // smoothing's last stage, on the free-running clock so that they follow every cycle.
+  assign next_row_length = banks[smo_slot_tag.bank].row_length;
+
+  always_ff @(posedge clk) begin
+    output_slot <= smo_slot_tag.valid && smo_slot_tag.x >= 11'd2 && smo_slot_tag.x <= next_row_length + 11'd1 && smo_slot_tag.y >= 11'd2;
+    row_end <= smo_slot_tag.x == next_row_length + 11'd1;
+  end
+
   assign row_length = banks[smo_tag.bank].row_length;
-  assign output_slot = smo_tag.valid && smo_tag.x >= 11'd2 && smo_tag.x <= row_length + 11'd1 && smo_tag.y >= 11'd2;
   assign fill_slot = output_slot && !smo_tag.dir;
   assign block_x = smo_tag.x - 11'd2;
   assign block_y = smo_tag.y - 11'd2;
@@ -168,7 +179,7 @@ module mvpp_consistency
 
   always_ff @(posedge region_clk) begin
     s21_row_start <= block_x == 11'd0;
-    s21_row_end <= smo_tag.x == row_length + 11'd1;
+    s21_row_end <= row_end;
     s21_field_start <= block_y == 11'd0;
     s21_word_first <= block_x[2:0] == 3'd0;
     s21_word_last <= block_x[2:0] == 3'd7;

@@ -4,7 +4,10 @@ module mvpp_egress
   input  logic        clk,
   input  logic        reset,
   input  logic        scan_en,
+  // verilator lint_off UNUSEDSIGNAL
+  input  tag_t        smo_slot_tag,
   input  tag_t        smo_tag,
+  // verilator lint_on UNUSEDSIGNAL
   input  vector_t     smo_vec,
   input  logic [1:0]  class_in,
   input  settings_t   banks [BANKS],
@@ -34,8 +37,12 @@ module mvpp_egress
   logic [DEPTH:0]   stage_clk;
 
   // output slot and its tags
-  assign row_length = banks[smo_tag.bank].row_length;
-  assign output_slot = smo_tag.valid && smo_tag.x >= 11'd2 && smo_tag.x <= row_length + 11'd1 && smo_tag.y >= 11'd2;
+  // the range test is made a cycle ahead from the tag entering the smoothing's last stage
+  assign row_length = banks[smo_slot_tag.bank].row_length;
+
+  always_ff @(posedge clk) begin
+    output_slot <= smo_slot_tag.valid && smo_slot_tag.x >= 11'd2 && smo_slot_tag.x <= row_length + 11'd1 && smo_slot_tag.y >= 11'd2;
+  end
 
   assign head.dir = smo_tag.dir;
   assign head.first_row = smo_tag.y == 11'd2;

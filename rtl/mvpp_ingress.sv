@@ -6,6 +6,7 @@ module mvpp_ingress
   input  logic        in_valid,
   input  logic [39:0] in_data,
   input  logic        iso_request,
+  output tag_t        slot_tag,
   output tag_t        ing_tag,
   output vector_t     ing_vec,
   output settings_t   banks [BANKS],
@@ -17,8 +18,10 @@ module mvpp_ingress
   // smoothing difference shift, occlusion threshold, confidence cost
   localparam settings_t RESET_SETTINGS = {11'(ROW_LENGTH_MAX), 3'd4, 12'd256, 3'd4, 4'd4, 12'd64, 8'd32};
 
-  localparam logic [4:0] EMPTY_CYCLES = 5'(LATENCY);
+  localparam logic [4:0] EMPTY_CYCLES = 5'(LATENCY - 1);
 
+  logic        beat_valid;
+  logic [39:0] beat_data;
   logic        beat_dir;
   logic        beat_first_row;
   logic        beat_last_row;
@@ -71,39 +74,42 @@ module mvpp_ingress
   logic        slot_valid;
   logic [10:1] protocol_error;
 
+  // input register
+  // The stream is registered at the west edge before any decode, because the
+  // source's output delay leaves too little of the cycle for it.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_data <= in_data;
+  end
+
   // beat fields
-  assign beat_dir = in_data[38];
-  assign beat_first_row = in_data[37];
-  assign beat_last_row = in_data[36];
-  assign beat_first_block = in_data[35];
-  assign beat_row_index = in_data[34:30];
+  assign beat_dir = beat_data[38];
+  assign beat_first_row = beat_data[37];
+  assign beat_last_row = beat_data[36];
+  assign beat_first_block = beat_data[35];
+  assign beat_row_index = beat_data[34:30];
 
   // beat classes
   // configuration beats make no slot, so they are legal during flushes
-  assign beat = in_valid & ~flushing;
-  assign config_beat = in_valid & in_data[39];
-  assign vector_beat = beat & ~in_data[39];
+  assign beat = beat_valid & ~flushing;
+  assign config_beat = beat_valid & beat_data[39];
+  assign vector_beat = beat & ~beat_data[39];
   assign row_start = vector_beat & ~row_open & beat_first_block;
   assign row_beat = vector_beat & row_open & ~beat_first_block;
   assign last_beat = (column[10:3] + 8'd1 == row_words) && (column[2:0] == 3'd7);
   assign last_slot = (column[10:3] == row_words) && (column[2:0] == 3'd1);
 
   // configuration write
-  // The beat is registered before its range check and applied in the next cycle, so
-  // the check stays off the input path. A row starting in that cycle takes the new
-  // value through the bypass below.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      config_pending <= 1'b0;
-    end else begin
-      config_pending <= config_beat & ~row_open;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    config_address <= in_data[38:32];
-    config_data <= in_data[31:0];
-  end
+  assign config_pending = config_beat & ~row_open;
+  assign config_address = beat_data[38:32];
+  assign config_data = beat_data[31:0];
 
   assign fits3 = config_data[31:3] == '0;
   assign fits4 = config_data[31:4] == '0;
@@ -137,13 +143,14 @@ module mvpp_ingress
     (config_address == ADDR_CONFIDENCE_COST) ? config_data[7:0] : shadow.confidence_cost
   };
 
-  assign current = config_write ? updated : shadow;
+  // a row start and a configuration beat never share a cycle, so rows read the registers
+  assign current = shadow;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       shadow <= RESET_SETTINGS;
-    end else begin
-      shadow <= current;
+    end else if (config_write) begin
+      shadow <= updated;
     end
   end
 
@@ -162,7 +169,7 @@ module mvpp_ingress
   end
 
   // protocol errors
-  assign protocol_error[1] = in_valid & ~in_data[39] & flushing;
+  assign protocol_error[1] = beat_valid & ~beat_data[39] & flushing;
   assign protocol_error[2] = config_beat & row_open;
   assign protocol_error[3] = vector_beat & ~row_open & ~beat_first_block;
   assign protocol_error[4] = vector_beat & row_open & beat_first_block;
@@ -264,24 +271,28 @@ module mvpp_ingress
   // ingress register
   assign slot_valid = row_start | row_beat | flushing;
 
+  always_comb begin
+    slot_tag.valid = slot_valid;
+    slot_tag.dir = row_start ? beat_dir : row_dir;
+    slot_tag.x = row_start ? 11'd0 : column;
+    slot_tag.y = row_start ? start_y : row_y;
+    slot_tag.flush_row = row_start ? 2'd0 : flush_row;
+    slot_tag.bank = row_start ? bank_next : row_bank;
+    slot_tag.iso = (row_start || (flushing && column == 11'd0)) ? iso_request : row_iso;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       ing_tag <= '0;
     end else begin
-      ing_tag.valid <= slot_valid;
-      ing_tag.dir <= row_start ? beat_dir : row_dir;
-      ing_tag.x <= row_start ? 11'd0 : column;
-      ing_tag.y <= row_start ? start_y : row_y;
-      ing_tag.flush_row <= row_start ? 2'd0 : flush_row;
-      ing_tag.bank <= row_start ? bank_next : row_bank;
-      ing_tag.iso <= (row_start || (flushing && column == 11'd0)) ? iso_request : row_iso;
+      ing_tag <= slot_tag;
     end
   end
 
   // flush slots repeat the row's last vector
   always_ff @(posedge clk) begin
     if (row_start || row_beat) begin
-      ing_vec <= in_data[29:0];
+      ing_vec <= beat_data[29:0];
     end
   end
 

@@ -8,7 +8,7 @@ module mvpp_line_buffer
   input  logic      reset,
   input  logic      scan_en,
   // verilator lint_off UNUSEDSIGNAL
-  input  tag_t      tag,
+  input  tag_t      slot_tag,
   // verilator lint_on UNUSEDSIGNAL
   input  vector_t   data,
   input  settings_t banks [BANKS],
@@ -23,14 +23,20 @@ module mvpp_line_buffer
   // verilator lint_on UNUSEDSIGNAL
   logic [10:0]  row_length;
   logic [10:0]  position;
-  logic [7:0]   word;
-  logic [2:0]   lane;
+  logic [7:0]   next_word;
+  logic [2:0]   next_lane;
   logic [7:0]   last_word;
+  logic         next_active;
+  logic         next_in_row;
+  logic         next_read;
+  logic         next_write;
+  logic         next_swap;
+  logic [7:0]   read_address;
   logic         active;
-  logic         in_row;
   logic         read;
   logic         write;
-  logic [7:0]   read_address;
+  logic         swap;
+  logic [2:0]   lane;
   logic [7:0]   address;
   logic         newer;
   logic         assembly_clk;
@@ -41,31 +47,54 @@ module mvpp_line_buffer
   vector_t      saved7 [2];
   vector_t      lane_value [2];
 
-  // slot position
-  assign settings = (tag.bank == 2'd2) ? banks[2] : (tag.bank == 2'd1) ? banks[1] : banks[0];
+  // slot control
+  // The control of each slot is decoded one cycle ahead from the tag that enters the
+  // stage before this one, and registered here next to the macros and lane
+  // multiplexers. The tag register it follows loads every cycle, so the registered
+  // control always belongs to the slot now at this stage.
+  assign settings = (slot_tag.bank == 2'd2) ? banks[2] : (slot_tag.bank == 2'd1) ? banks[1] : banks[0];
   assign row_length = settings.row_length;
 
-  assign position = tag.x - OFFSET;
-  assign word = position[10:3];
-  assign lane = position[2:0];
+  assign position = slot_tag.x - OFFSET;
+  assign next_word = position[10:3];
+  assign next_lane = position[2:0];
   assign last_word = row_length[10:3] - 8'd1;
-  assign active = tag.valid & (tag.dir == DIR);
-  assign in_row = active & (position < row_length);
+  assign next_active = slot_tag.valid & (slot_tag.dir == DIR);
+  assign next_in_row = next_active & (position < row_length);
 
   // access schedule
   // Both macros are read at lane 5 for the next word, which after the last word is
   // word 0 of the next row, and the older macro is written at lane 7. Lanes 6 and 7
   // are served from saved copies because the read changes the held data before them.
-  assign read = in_row & (lane == 3'd5);
-  assign write = in_row & (lane == 3'd7);
-  assign read_address = (word == last_word) ? 8'd0 : word + 8'd1;
-  assign address = write ? word : read_address;
+  assign next_read = next_in_row & (next_lane == 3'd5);
+  assign next_write = next_in_row & (next_lane == 3'd7);
+  assign next_swap = next_write & (next_word == last_word);
+  assign read_address = (next_word == last_word) ? 8'd0 : next_word + 8'd1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      active <= 1'b0;
+      read <= 1'b0;
+      write <= 1'b0;
+      swap <= 1'b0;
+    end else begin
+      active <= next_active;
+      read <= next_read;
+      write <= next_write;
+      swap <= next_swap;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane <= next_lane;
+    address <= next_write ? next_word : read_address;
+  end
 
   // row roles, swapped after the last word of every row is written
   always_ff @(posedge clk) begin
     if (reset) begin
       newer <= 1'b0;
-    end else if (write && word == last_word) begin
+    end else if (swap) begin
       newer <= ~newer;
     end
   end

@@ -11,6 +11,7 @@ module mvpp_median
   input  vector_t   above2,
   input  vector_t   above1,
   input  settings_t banks [BANKS],
+  output tag_t      med_slot_tag,
   output tag_t      med_tag,
   output vector_t   med_vec
 );
@@ -86,6 +87,7 @@ module mvpp_median
     end
   end
 
+  assign med_slot_tag = stage_tag[9];
   assign med_tag = stage_tag[10];
 
   // S2 window

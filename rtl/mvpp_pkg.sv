@@ -2,7 +2,7 @@ package mvpp_pkg;
 
   localparam int ROW_LENGTH_MAX = 1920;
   localparam int FIELD_HEIGHT_MAX = 1080;
-  localparam int LATENCY = 29;
+  localparam int LATENCY = 30;
 
   // vector and cost, also the line-buffer lane format
   typedef struct packed {

@@ -4,11 +4,15 @@ module mvpp_smooth
   input  logic      clk,
   input  logic      reset,
   input  logic      scan_en,
+  // verilator lint_off UNUSEDSIGNAL
+  input  tag_t      med_slot_tag,
+  // verilator lint_on UNUSEDSIGNAL
   input  tag_t      med_tag,
   input  vector_t   med_vec,
   input  vector_t   above2,
   input  vector_t   above1,
   input  settings_t banks [BANKS],
+  output tag_t      smo_slot_tag,
   output tag_t      smo_tag,
   output vector_t   smo_vec
 );
@@ -73,11 +77,14 @@ module mvpp_smooth
     assign row_end[bank] = banks[bank].row_length + 11'd1;
   end
 
-  assign top_edge = med_tag.y == 11'd2;
-  assign bottom_edge = med_tag.flush_row == 2'd2;
-  assign left_edge = med_tag.x == 11'd2;
-  assign right_edge = med_tag.x == row_end[med_tag.bank];
-  assign cost_shift = banks[med_tag.bank].smooth_cost_shift;
+  // edges and cost shift are decoded a cycle ahead from the tag entering the median's last stage
+  always_ff @(posedge clk) begin
+    top_edge <= med_slot_tag.y == 11'd2;
+    bottom_edge <= med_slot_tag.flush_row == 2'd2;
+    left_edge <= med_slot_tag.x == 11'd2;
+    right_edge <= med_slot_tag.x == row_end[med_slot_tag.bank];
+    cost_shift <= banks[med_slot_tag.bank].smooth_cost_shift;
+  end
 
   assign column_in[0] = top_edge ? above1 : above2;
   assign column_in[1] = above1;
@@ -381,6 +388,7 @@ module mvpp_smooth
     .mean_y      (mean_y)
   );
 
+  assign smo_slot_tag = stage_tag[21];
   assign smo_tag = stage_tag[22];
   assign smo_vec = '{cost: centre_cost[22], mv_y: mean_y, mv_x: mean_x};
 
