@@ -407,8 +407,10 @@ package mvpp_bench_pkg;
       return clamp(value, -1024, 1023);
     endfunction
 
-    // a checkerboard of backward motion by coarse cell, with forward vectors that
-    // point back into the cells of the positive sign
+    // A checkerboard of backward motion by coarse cell, each cell with its own
+    // magnitude. Forward vectors point four coarse columns and two coarse rows away,
+    // to a cell of the same signs as their own, so their error spans the occlusion
+    // threshold.
     bit stripes;
 
     function logic [29:0] make_vector(int dir, int x = 0, int y = 0);
@@ -418,11 +420,11 @@ package mvpp_bench_pkg;
       sign_x = (x / 4) % 2 == 0 ? 1 : -1;
       sign_y = (y / 4) % 2 == 0 ? 1 : -1;
       if (stripes && dir == 0) begin
-        value.x = sign_x * 256 + random_range(-8, 8);
-        value.y = sign_y * 64 + random_range(-8, 8);
+        value.x = sign_x * (192 + (x / 4 * 37 + y / 4 * 91) % 128) + random_range(-8, 8);
+        value.y = sign_y * (48 + (x / 4 * 13 + y / 4 * 29) % 32) + random_range(-8, 8);
       end else if (stripes) begin
-        value.x = -256 + random_range(-40, 40);
-        value.y = -64 + random_range(-40, 40);
+        value.x = -sign_x * 256 + random_range(-40, 40);
+        value.y = -sign_y * 128 + random_range(-40, 40);
       end else begin
         value.x = limit_component(base_x[dir] + random_range(-noise_x, noise_x));
         value.y = limit_component(base_y[dir] + random_range(-noise_y, noise_y));
@@ -750,7 +752,7 @@ package mvpp_bench_pkg;
       cost_high = 40;
       frame_width = 64;
       send_settings('{64, 4, 4095, 4, 3, 100, 20}, 1);
-      send_frame(16);
+      send_frame(48);
       stripes = 0;
     endtask
 
