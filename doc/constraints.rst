@@ -244,8 +244,28 @@ runs its placement, macros and grid checks on the same database, so an illegal
 placement or macro, or a supply pin that is not on its net, fails CI too.
 
 The early checks pass in all four modes on the synthesized netlist (74,204
-cells at five median candidates), with 63,050 timed endpoints, 13 exceptions
-covering 32 endpoints and a longest crossing bound of 800 ps.
+cells at five median candidates, 63,050 timed endpoints) and on the placed
+database with its scan chains stitched (114,930 timed endpoints). In both, the
+13 exceptions cover 32 endpoints and the longest crossing bound is 800 ps. The
+placement, macros and grid checks pass on the same placed database.
 
-No multicycle path is set, and no false path lies inside one clock. The only
-false paths are the hold checks between the two asynchronous clocks.
+Each failure that CI must catch was planted once, in a copy of the project or
+of the placed database, and each failed the run with exit status 1.
+
+=======================================  ===========================  ========================================
+planted fault                            check that failed            what it reported
+=======================================  ===========================  ========================================
+func_off case analysis on a pin that     sdc, exceptions              the pin ``u_clamp/u_enable/Y`` is not
+does not exist                                                        found, and 1 of 13 exceptions matches
+                                                                      no path
+``out_error`` left out of the egress     constrained, in every mode   1 endpoint is unconstrained
+output delay                                                          (``out_error``)
+one coarse-row macro moved onto its      macros                       1 overlap, between ``g_coarse[0]`` and
+neighbour                                                             ``g_coarse[1]``
+the VDD pin of one cell disconnected     grid                         1 supply pin is on no net of its kind
+                                                                      (``_148_/VDD``)
+=======================================  ===========================  ========================================
+
+The files in ``constraints/`` set no multicycle path, and no false path lies
+inside one clock. The only false paths are the hold checks between the two
+asynchronous clocks.
