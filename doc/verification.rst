@@ -42,10 +42,10 @@ The design's inputs are module signals of ``mvpp_tb``, copied from the
 interface a quarter of a ``vclk`` period after each falling edge of ``vclk``
 (and 1 ns after each falling edge of ``pm_clk`` for the power-manager inputs).
 The class must never write a signal that the design reads directly, because
-Verilator 5.046 does not re-evaluate the design's combinational logic after a
-write through a virtual interface. With direct writes, the ingress never saw a
-configuration beat (its ``config_beat`` was computed only once, at time 0), and
-every run failed on its first row.
+Verilator 5.046 does not re-evaluate all of the design's combinational logic
+after a write through a virtual interface. With direct writes, the ingress never
+saw a configuration beat (its ``config_beat`` was computed only once, at time
+0), so the row length stayed at 1,920 and every run failed on its first row.
 
 The bench keeps its own copies of the two-flop reset synchronizers of both
 clock domains and of the power manager's request registers. The model steps
@@ -102,7 +102,7 @@ signal                     check
 =========================  =====================================================================
 ``out_valid``              high exactly in the cycles of expected outputs
 ``out_data``               every bit of every word, in order
-latency                    29 cycles for every output
+latency                    30 cycles for every output
 ``out_error``              low until the first protocol error, high from 2 cycles after the
                            offending beat, cleared by ``rst_n``
 ``pm_iso_ack``             the clamp enable of the previous ``pm_clk`` edge, 1 in ``pm_clk``
@@ -122,7 +122,7 @@ Measured figures
 Latency is measured for every output as the cycle of ``out_valid`` less the
 cycle of the beat or flush slot that completes the output's smoothing window.
 Every run prints the largest as ``FIGURE latency_cycles N``, and the value must
-be 29 in every run.
+be 30 in every run.
 
 The block-row period is measured at the output in the workload run, as the
 cycles between the first outputs of two consecutive forward output rows of one
@@ -144,7 +144,13 @@ run                        coverage
                            forward vector away from the field's edges fetches a checked
                            coarse cell. This run gives the activity for power.
 ``test=short_on``          Row lengths 16 to 64, heights 16 to 24, idle cycles inside rows,
-                           random gaps and period order, settings changed between rows.
+                           random gaps and period order, settings changed between rows. A last
+                           frame of 48 rows at row length 64 holds a checkerboard of backward
+                           motion by coarse cell, each cell with its own magnitude, and forward
+                           vectors that point four coarse columns and two coarse rows away into
+                           a cell of their own signs. Their errors span the occlusion threshold
+                           of 100, so a fetch from the wrong cell, buffer or bit shows in the
+                           class, in every one of the six coarse buffers.
 ``test=short_off``         As ``short_on`` with ``pm_iso`` high and ``pm_sw_rst_n`` low from
                            reset (func_off): every class 0.
 ``test=game_mode``         R4. Entering and leaving game mode twice mid-stream at the minimum
@@ -209,15 +215,102 @@ S1     clamp enable follows the request whenever no slot entered  ``game_mode`` 
 S2     ``pm_iso_ack`` taken from the synchronized request         ``game_mode``      cycle 1,567: domain reset requested on an
        instead of the clamp enable                                                   isolation acknowledge while the clamps are open
 S3     ``pm_iso`` register resets to 0                            ``resets_off``     cycle 2,594: ``pm_iso_ack 0, expected 1``
-S5     the bank of the field's last row reloaded from the         ``settings``       cycle 665: smoothed vector of backward output
+S5     the bank of the field's last row reloaded from the         ``settings``       cycle 667: smoothed vector of backward output
        shadow registers at the second flush row                                      row 14
-S6     two setting banks instead of three                         ``settings``       cycle 614: class 2 instead of 3 in forward
+S6     two setting banks instead of three                         ``settings``       cycle 615: class 2 instead of 3 in forward
                                                                                      output row 0
 =====  =========================================================  =================  ==============================================
 
 Not covered here: other values of ``MEDIAN_CANDIDATES``, the scan modes, and
 the region's unknown state while ``VDD_SW`` is off, which the four-state
 power-cycle simulation of the netlist covers.
+
+Results
+=======
+
+The figures below come from ``signoff run`` on commit d345077 (RTL at a
+latency of 30 cycles, five median candidates), with ``--only bench,mutants``,
+``--only mutants --seed 2`` and ``--only coverage``. All eleven runs pass, and
+together they simulate for 4.9 s.
+
+=====================  =========  =======  ================================
+run                    outputs    cycles   forward classes 0 / 1 / 2 / 3
+=====================  =========  =======  ================================
+``workload``           61,440     69,528   2,397 / 14,347 / 11,520 / 2,456
+``short_on``           13,440     16,945   2,390 / 1,194 / 1,851 / 1,285
+``short_off``          13,312     16,720   6,656 / 0 / 0 / 0
+``game_mode``          11,136     13,226   2,972 / 6 / 1,311 / 1,279
+``settings``           3,072      4,308    593 / 113 / 429 / 401
+``heights``            2,695      4,057    659 / 20 / 339 / 301
+``region_reset``       6,144      8,385    2,396 / 0 / 422 / 254
+``resets``             4,264      6,048    1,228 / 42 / 481 / 329
+``resets_isolated``    4,264      6,039    2,080 / 0 / 0 / 0
+``resets_off``         4,264      6,028    2,080 / 0 / 0 / 0
+``protocol``           23,879     30,483   1,509 / 100 / 268 / 802
+=====================  =========  =======  ================================
+
+The workload gives ``FIGURE row_period_cycles 7688`` against the bound of
+8,800, and every run gives ``FIGURE latency_cycles 30``. In the workload the
+unchecked forward vectors are those whose target leaves the 16-row field, at
+its top and bottom rows and its left edge. ``resets`` accepts class 0 for 4
+outputs, where the domain reset crosses into ``vclk`` next to their slots.
+
+Mutants
+-------
+
+=============  ===========  ===========  ==========================
+draw           all          control      survivors
+=============  ===========  ===========  ==========================
+default        28 of 30     19 of 20     7, 27, 107
+``--seed 2``   29 of 30     17 of 20     8, 90, 91, 106
+=============  ===========  ===========  ==========================
+
+Both draws pass their bars (26 of 30 and 14 of 20). The survivors below change
+no output of the RTL, so no run can catch them. The sign-off proof did not
+settle them within its time limit.
+
+=======  ============================================  =========================================================
+mutant   change                                        reason no output changes
+=======  ============================================  =========================================================
+7        clamp of the region's scan output held open   The region's scan output is tied to 0 in the RTL, because
+         (``u_clamp.open`` at ``u_scan_and``)          the chains are stitched after synthesis. The scan shift
+                                                       simulation of the placed netlist passes chain 6 through
+                                                       this clamp.
+27       bit 2 of ``mv_x`` inverted in the forward     The other addend, ``{block_x, 4'b1000}``, has zeros in
+         target sum ``target_x``                       bits 2 to 0, so the flip changes only bit 2 of the sum,
+                                                       with no carry. Bit 2 is never read: the fetch uses bits
+                                                       14 to 6, and the field test compares with a multiple of
+                                                       16.
+107,     read enable of coarse macro 5, 0 or 3 held    The macro is read in every cycle at the address that the
+90, 91   at 1 (``enable_q``)                           region holds. A fetch reads in the same cycle either way,
+                                                       and during a fill the address stays on the word being
+                                                       rewritten, so the extra reads return the value that the
+                                                       read-data register would have held.
+8 (2)    bit 2 of ``shifted_distance`` held at 1 in    ``shifted_distance > 15`` depends only on bits 11 to 4.
+         the smoothing's difference clamp for
+         position 4
+106 (2)  ``s24_valid`` held at 1                       The valid bits of stages 24 to 26 only keep the region's
+                                                       clock gate open. Every register behind the gate either
+                                                       has its own enable or is read only for valid slots, so
+                                                       an open gate changes no output.
+=======  ============================================  =========================================================
+
+Mutant 29 of the second draw (bit 37 of coarse macro 5's word masked in the
+fetch) first survived. The checkerboard frame of ``short_on`` was then made
+taller and its forward errors placed around the threshold, and the run now
+catches it. An earlier survivor of the default draw, a write of the median-row
+buffer to word 255 at slot 0, no longer exists in the RTL at a latency of 30.
+
+Coverage
+--------
+
+All runs together reach 100% of the RTL's lines (521 of 521) and 99.0% of its
+branches (202 of 204). The two arms not reached are the ``else`` of the window
+registers' own enable in ``mvpp_median`` (line 121) and ``mvpp_smooth`` (line
+107). The window clocks are gated by the same enable, so the registers see no
+edge without it. The arm is reached only with the gates forced open by
+``scan_en``, which the runs hold low because the netlist runs of the same bench
+would shift their chains.
 
 Own checks
 ==========
