@@ -33,13 +33,17 @@ module mvpp_sram_256x256 (
   );
 
   // read data hold
-  // The macro output is only defined in the cycle after a read, so it is
-  // passed through in that cycle and held in a register afterwards.
+  // The macro output is only defined in the cycle after a read, so the word is
+  // taken into a register then and read from there. The line buffers read a
+  // word no earlier than the cycle after that, so the macro output never needs
+  // to reach them directly, and the wide select stays off their lane path.
   always_ff @(posedge clk) begin
     read_valid_q <= enable_q & ~write_q;
-    hold_q <= read_data;
+    if (read_valid_q) begin
+      hold_q <= macro_data;
+    end
   end
 
-  assign read_data = read_valid_q ? macro_data : hold_q;
+  assign read_data = hold_q;
 
 endmodule
