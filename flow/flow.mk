@@ -19,7 +19,7 @@ FLOW_MAKE     = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_H
                 $(if $(MEDIAN_CANDIDATES),MEDIAN_CANDIDATES=$(MEDIAN_CANDIDATES)) \
                 $(FLOW_ARGS)
 
-.PHONY: flow-synth flow-floorplan flow-place flow-check flow-picture flow-clean
+.PHONY: flow-synth flow-floorplan flow-place flow-check flow-timing flow-picture flow-clean
 
 # reruns one flow step on the saved database of the step before it
 flow-do-%:
@@ -34,9 +34,18 @@ flow-floorplan:
 flow-place:
 	$(FLOW_MAKE) place
 
+# every check runs, and the target fails if any of them failed
 flow-check: flow-place
+	status=0; \
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_setup.tcl RUN_LOG_NAME_STEM=check_setup || status=1; \
 	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_DIR=$(FLOW_ROOT)/flow \
-	  openroad -no_init -no_splash -exit $(FLOW_ROOT)/scripts/check_floorplan.tcl
+	  openroad -no_init -no_splash -exit $(FLOW_ROOT)/scripts/check_floorplan.tcl || status=1; \
+	FLOW_RESULTS=$(FLOW_RESULTS) \
+	  openroad -no_init -no_splash -exit $(FLOW_ROOT)/scripts/check_region_supply.tcl || status=1; \
+	exit $$status
+
+flow-timing: flow-place
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/report_placed.tcl RUN_LOG_NAME_STEM=report_placed
 
 flow-picture: flow-place
 	FLOW_RESULTS=$(FLOW_RESULTS) QT_QPA_PLATFORM=offscreen \
