@@ -270,9 +270,17 @@ verdict [expr {[llength $macros] == 14 && $line_count == 8}] "macro count" "[lle
 # fence and switched supply
 set fence_width [um [$fence getDX]]
 set fence_height [um [$fence getDY]]
+# the fence's south edge is shared with the row below on a ground rail
+set south_rail none
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == [$fence yMin] && [[$row getBBox] xMin] >= [$fence xMin]} {
+    set south_rail [expr {[$row getOrient] == "R0" ? "VSS" : "power"}]
+  }
+}
 verdict [expr {[$region getRegionType] == "EXCLUSIVE" && [$fence xMax] == [$core xMax] \
-    && [$fence yMax] == [$core yMax]}] fence \
-  [format "%s, %.2f x %.2f um at the north-east corner" [$region getRegionType] $fence_width $fence_height]
+    && [$fence yMax] == [$core yMax] && $south_rail == "VSS"}] fence \
+  [format "%s, %.2f x %.2f um at the north-east corner, south edge on a %s rail" \
+    [$region getRegionType] $fence_width $fence_height $south_rail]
 
 set always_on [$block findNet VDD]
 set switched [$block findNet VDD_SW]
