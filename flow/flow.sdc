@@ -14,3 +14,14 @@ set power_manager_delay 10000
 source $constraints/interfaces.sdc
 
 source $constraints/crossings.sdc
+
+# test controls
+# scan_en and scan_mode hold one value in every at-speed mode and only change
+# with the shift clock, which runs at 10 ns, so their setup is given 11 vclk
+# periods (9,259 ps) and their hold stays on the launch edge. Each mode's own
+# constraints time them at sign-off. The pm_clk registers of chain 7 see them
+# across asynchronous clocks and get the same bound.
+set test_controls [get_ports {scan_en scan_mode}]
+set_multicycle_path -setup 11 -from $test_controls -to [get_clocks vclk]
+set_multicycle_path -hold 10 -from $test_controls -to [get_clocks vclk]
+set_max_delay [expr {11 * $vclk_period}] -from $test_controls -to [get_clocks pm_clk]

@@ -1,6 +1,7 @@
 # Timing of the placed database with parasitics estimated from placement,
 # the worst paths, and the cell mix by threshold voltage. Run inside the
-# flow's environment; the report goes to REPORTS_DIR/placed_timing.rpt.
+# flow's environment by 'make flow-timing'. The report goes to
+# REPORTS_DIR/placed_timing.rpt and its summary to the log.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 estimate_parasitics -placement
@@ -9,21 +10,30 @@ set report $::env(REPORTS_DIR)/placed_timing.rpt
 set file [open $report w]
 
 # setup at the slow corner, hold at the fast one
-puts $file [string trim [sta::with_output_to_variable report_wns -digits 1]]
-puts $file [string trim [sta::with_output_to_variable report_tns -digits 1]]
-puts $file [string trim [sta::with_output_to_variable report_worst_slack -min -digits 1]]
+set setup_worst [sta::worst_slack -max -corner slow]
+set setup_total [sta::total_negative_slack -max -corner slow]
+set hold_worst [sta::worst_slack -min -corner fast]
+set summary [format "setup WNS %.1f ps, TNS %.1f ps at slow, hold WNS %.1f ps at fast" \
+  [expr {min(0.0, $setup_worst)}] $setup_total [expr {min(0.0, $hold_worst)}]]
+puts $file $summary
 
 # failing endpoints by unit
-set ends [sta::with_output_to_variable report_checks -path_delay max -group_path_count 100000 \
-  -endpoint_path_count 1 -format end -slack_max 0]
 set units [dict create]
-foreach line [split $ends "\n"] {
-  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)} $line -> endpoint slack]} {
-    set unit [lindex [split $endpoint /] 0]
-    dict incr units $unit
+set failing 0
+foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 1000000 \
+                    -endpoint_path_count 1 -slack_max 0] {
+  set pin [get_full_name [$path_end pin]]
+  set unit [lindex [split $pin /] 0]
+  if {[string first / $pin] < 0} {
+    set unit port
   }
+  dict incr units $unit
+  incr failing
 }
-puts $file "failing endpoints by unit: $units"
+puts $file "failing setup endpoints: $failing"
+dict for {unit count} $units {
+  puts $file [format "  %-16s %6d" $unit $count]
+}
 close $file
 
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
@@ -36,10 +46,7 @@ set cells 0
 set area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] != "CORE" && [$master getType] != "CORE_TIELOW" && [$master getType] != "CORE_TIEHIGH"} {
-    continue
-  }
-  if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+  if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
     continue
   }
   incr cells
@@ -49,10 +56,13 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set file [open $report a]
-puts $file [format "cells %d, cell area %.0f um2, LVT %d, RVT %d, SLVT %d (%.1f%%)" $cells \
+set mix [format "cells %d, cell area %.0f um2, LVT %d, RVT %d, SLVT %d (%.1f%%)" $cells \
   [expr {$area / $dbu / $dbu}] [dict get $counts L] [dict get $counts R] [dict get $counts SL] \
   [expr {100.0 * [dict get $counts SL] / max(1, $cells)}]]
+set file [open $report a]
+puts $file $mix
 close $file
-exec head -1 $report >@ stdout
-exec tail -1 $report >@ stdout
+
+puts $summary
+puts "failing setup endpoints: $failing $units"
+puts $mix
