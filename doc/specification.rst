@@ -567,6 +567,12 @@ core area less the macros' footprints. The outline is close to square at 53%
 by that measure, and every zone of the floorplan stays at or below 65% at
 placement. The zone table with measured areas is kept in the run records.
 
+The core is 224.532 x 224.100 um (4,158 sites by 830 rows) inside a die of
+228.852 x 228.420 um. It holds the first placement's 11,464 um2 of cells and
+10% more for the clock tree and repair at 53% of the 23,760 um2 left free by
+the macros. The fence's south edge lies on a ground rail, which the region
+shares with the row below it.
+
 Power grid
 ==========
 
