@@ -30,6 +30,10 @@ export CORNERS          = slow fast
 export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# reports
+# The stock metrics took up to three minutes a step, and nothing reads them.
+export SKIP_REPORT_METRICS ?= 1
+
 # synthesis
 # Only the modules that synth_keep.tcl marks keep their boundary. The size
 # threshold is set out of reach, so no other module is kept for its size.
@@ -41,10 +45,12 @@ export SYNTH_ARGS               = -noabc
 export ADDER_MAP_FILE           =
 
 # floorplan
-# Core of 222 x 220 um at the plan's 53% of the area free of macros. The core
-# origin of 2.16 um is a multiple of both the row height and the M4 pitch.
-export DIE_AREA         ?= 0 0 226.314 224.37
-export CORE_AREA        ?= 2.16 2.16 224.154 222.21
+# Core of 224.5 x 224.1 um: the placed cell area of 11,464 um2 and 10% for
+# the tree and repair over the plan's 53% of the area free of macros (see the
+# outline record in runs/). The core origin of 2.16 um is a multiple of both
+# the row height and the M4 pitch.
+export DIE_AREA         ?= 0 0 228.852 228.42
+export CORE_AREA        ?= 2.16 2.16 226.692 226.26
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X    = 2.0
 export MACRO_ROWS_HALO_Y    = 2.0
@@ -54,11 +60,14 @@ export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
 export POST_PDN_TCL         = $(FLOW_DIR)/region_supply.tcl
 
 # placement
+# Routability mode is left off: its six rounds took a fifth of the global placement's
+# time while under 0.4% of the routing tiles overflowed.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL           = $(FLOW_DIR)/pins.tcl
 export PRE_DETAIL_PLACE_TCL           = $(FLOW_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL          = $(FLOW_DIR)/region_supply.tcl
 export PLACE_DENSITY        ?= 0.62
+export GPL_ROUTABILITY_DRIVEN ?= 0
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 
