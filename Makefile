@@ -19,7 +19,8 @@ validate:
 ci: test ci-flow
 
 # placed design: constraints, placement, macros, supplies, floorplan and scan
-ci-flow: early placed flow-check
+ci-flow: flow-place
+	$(MAKE) -j3 --output-sync=target early placed flow-check
 
 early: flow-place
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_CORES) --early $(PLACED) --out $(SIGNOFF_WORK)/early
