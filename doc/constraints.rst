@@ -134,11 +134,13 @@ false path for hold on the same          all             no hold relation exists
 crossings                                                clocks
 =======================================  ==============  ==================================================
 
-The bound is set between the two clocks rather than on the synchronizer flops,
-because the scan swap rebuilds every flop under its own name and an exception
-that named the old instances would lose its endpoints and widen to every path
-from the clock. Timing reports on the placed design list only the four
-synchronizer first stages between the clocks.
+The bound is set between the two clocks rather than on the synchronizer flops.
+An exception that names flops loses its endpoints when the flow renames or
+rebuilds them, and OpenSTA then applies it to every path from the clock without
+a warning. The four synchronizer first stages are the only endpoints between
+the clocks on the placed design (4 endpoints, 2 exceptions and 4 modes give the
+32 excepted endpoints that sign-off reports), and the sign-off crossings check
+holds the netlist to that structure.
 
 The crossing bound of 800 ps keeps the path from the launching register to the
 synchronizer's first stage within one vclk period, inside the specification's
@@ -245,9 +247,10 @@ placement or macro, or a supply pin that is not on its net, fails CI too.
 
 The early checks pass in all four modes on the synthesized netlist (74,204
 cells at five median candidates, 63,050 timed endpoints) and on the placed
-database with its scan chains stitched (114,930 timed endpoints). In both, the
-13 exceptions cover 32 endpoints and the longest crossing bound is 800 ps. The
-placement, macros and grid checks pass on the same placed database.
+database that CI builds, with its scan chains stitched (115,497 timed
+endpoints). In both, the 13 exceptions cover 32 endpoints and the longest
+crossing bound is 800 ps. The placement, macros and grid checks pass on the
+same placed database.
 
 Each failure that CI must catch was planted once, in a copy of the project or
 of the placed database, and each failed the run with exit status 1.
