@@ -138,9 +138,9 @@ The bound is set between the two clocks rather than on the synchronizer flops.
 An exception that names flops loses its endpoints when the flow renames or
 rebuilds them, and OpenSTA then applies it to every path from the clock without
 a warning. The four synchronizer first stages are the only endpoints between
-the clocks on the placed design (4 endpoints, 2 exceptions and 4 modes give the
-32 excepted endpoints that sign-off reports), and the sign-off crossings check
-holds the netlist to that structure.
+the clocks. A report of every path from pm_clk to vclk and back, on the placed
+database in func_on, lists exactly these four, and the sign-off crossings
+check holds the final netlist to that structure.
 
 The crossing bound of 800 ps keeps the path from the launching register to the
 synchronizer's first stage within one vclk period, inside the specification's
