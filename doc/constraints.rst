@@ -202,28 +202,39 @@ copy that OpenSTA writes out (``1_synth.sdc``). The entry file sets the
 functional periods and budgets and sources the same shared files as the
 sign-off entry files. Both files were read on the synthesized netlist and
 written out again by OpenSTA, and the two results were compared line by line.
-They differ only in the case analysis.
+They differ in the case analysis and in the timing of the test controls.
 
-==============================  =============================  ====================
-constraint                      sign-off                       flow
-==============================  =============================  ====================
-``scan_mode`` and ``scan_en``   held per mode                  free
-clamp enable                    held at 1 in func_off          free
-vclk period                     841.7 ps, and 10,000 ps in     841.7 ps
-                                scan_shift
-pm_clk period                   20,000 ps, and 10,000 ps in    20,000 ps
-                                scan_shift
-port budgets                    per mode                       functional budgets
-==============================  =============================  ====================
+==============================  =========================  ==============================
+constraint                      sign-off                   flow
+==============================  =========================  ==============================
+``scan_mode`` and ``scan_en``   held per mode, so never    free, with 11 vclk periods
+                                timed                      (9,258.7 ps) to every register
+clamp enable                    held at 1 in func_off      free
+vclk period                     841.7 ps, and 10,000 ps    841.7 ps
+                                in scan_shift
+pm_clk period                   20,000 ps, and 10,000 ps   20,000 ps
+                                in scan_shift
+port budgets                    per mode                   functional budgets
+==============================  =========================  ==============================
 
 With the test inputs free, the flow times the union of the four modes at the
-functional periods. Every vclk path that sign-off times in some mode is timed
+functional periods, apart from the test controls themselves. Every vclk path that sign-off times in some mode is timed
 in the flow against a period no longer than sign-off's. The flow also repairs
 paths that no mode times (for example scan shift at 841.7 ps), which costs
 area but cannot hide a miss.
 
-The exception is pm_clk in scan_shift. The tester runs it at 10,000 ps, half
-its functional period, while the flow times it at 20,000 ps. A pm_clk register
+The test controls hold one value through every at-speed mode and change only
+between shift and capture, at the 10,000 ps shift period. With them free, the
+flow would time them at 841.7 ps and report about 12,700 misses at scan-enable
+pins that no mode times, so the flow gives them 11 vclk periods, and gives the
+pm_clk registers of chain 7 the same bound. Sign-off holds them by case analysis in
+every mode and does not time them at all, so the multicycle hides nothing that
+sign-off would see. It still rests on the test protocol, which the scan shift
+simulation is the place to assert: ``scan_en`` and ``scan_mode`` must not
+change within 11 vclk periods of a vclk edge that captures.
+
+The other exception is pm_clk in scan_shift. The tester runs it at 10,000 ps,
+half its functional period, while the flow times it at 20,000 ps. A pm_clk register
 path therefore gets up to 20,000 ps in the flow and 10,000 ps at sign-off, and
 chain 7 and the power-manager ports get 12,000 ps against 6,000 ps. These are
 the few pm_clk registers of the power-manager interface, with a reset gate at
