@@ -120,8 +120,9 @@ module mvpp
     .above1(ib_fwd_above1)
   );
 
-  assign ib_above2 = ing_tag.dir ? ib_fwd_above2 : ib_bwd_above2;
-  assign ib_above1 = ing_tag.dir ? ib_fwd_above1 : ib_bwd_above1;
+  // a buffer's outputs are zero for slots of the other direction
+  assign ib_above2 = ib_fwd_above2 | ib_bwd_above2;
+  assign ib_above1 = ib_fwd_above1 | ib_bwd_above1;
 
   // median
   mvpp_median #(
@@ -169,8 +170,8 @@ module mvpp
     .above1(ml_fwd_above1)
   );
 
-  assign ml_above2 = med_tag.dir ? ml_fwd_above2 : ml_bwd_above2;
-  assign ml_above1 = med_tag.dir ? ml_fwd_above1 : ml_bwd_above1;
+  assign ml_above2 = ml_fwd_above2 | ml_bwd_above2;
+  assign ml_above1 = ml_fwd_above1 | ml_bwd_above1;
 
   // smoothing
   mvpp_smooth u_smooth (

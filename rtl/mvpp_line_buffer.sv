@@ -36,7 +36,10 @@ module mvpp_line_buffer
   logic         read;
   logic         write;
   logic         swap;
-  logic [2:0]   lane;
+  logic         newer_next;
+  logic [7:0]   above1_select [2];
+  logic [7:0]   above2_select [2];
+  vector_t      lanes [2][8];
   logic [7:0]   address;
   logic         newer;
   logic         assembly_clk;
@@ -45,7 +48,6 @@ module mvpp_line_buffer
   logic [255:0] read_data [2];
   vector_t      saved6 [2];
   vector_t      saved7 [2];
-  vector_t      lane_value [2];
 
   // slot control
   // The control of each slot is decoded one cycle ahead from the tag that enters the
@@ -86,7 +88,6 @@ module mvpp_line_buffer
   end
 
   always_ff @(posedge clk) begin
-    lane <= next_lane;
     address <= next_write ? next_word : read_address;
   end
 
@@ -146,19 +147,38 @@ module mvpp_line_buffer
   end
 
   // lane select
-  for (genvar m = 0; m < 2; m++) begin : g_lane
-    vector_t lanes [8];
+  // The selects are registered one-hot for the slot that follows, with the row
+  // roles it will see, so each output is one AND-OR tree. They are all low for a
+  // slot of the other direction, so the two directions' outputs can be ORed.
+  assign newer_next = newer ^ swap;
 
-    for (genvar k = 0; k < 6; k++) begin : g_held
-      assign lanes[k] = read_data[m][30 * k +: 30];
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      above1_select[0][k] <= next_active & (next_lane == 3'(k)) & ~newer_next;
+      above1_select[1][k] <= next_active & (next_lane == 3'(k)) & newer_next;
+      above2_select[0][k] <= next_active & (next_lane == 3'(k)) & newer_next;
+      above2_select[1][k] <= next_active & (next_lane == 3'(k)) & ~newer_next;
     end
-
-    assign lanes[6] = saved6[m];
-    assign lanes[7] = saved7[m];
-    assign lane_value[m] = lanes[lane];
   end
 
-  assign above1 = newer ? lane_value[1] : lane_value[0];
-  assign above2 = newer ? lane_value[0] : lane_value[1];
+  for (genvar m = 0; m < 2; m++) begin : g_lane
+    for (genvar k = 0; k < 6; k++) begin : g_held
+      assign lanes[m][k] = read_data[m][30 * k +: 30];
+    end
+
+    assign lanes[m][6] = saved6[m];
+    assign lanes[m][7] = saved7[m];
+  end
+
+  always_comb begin
+    above1 = '0;
+    above2 = '0;
+    for (int m = 0; m < 2; m++) begin
+      for (int k = 0; k < 8; k++) begin
+        above1 = above1 | (lanes[m][k] & {30{above1_select[m][k]}});
+        above2 = above2 | (lanes[m][k] & {30{above2_select[m][k]}});
+      end
+    end
+  end
 
 endmodule
