@@ -1,0 +1,48 @@
+====
+Runs
+====
+
+Every run is of the full design at the slow corner (SS, 0.63 V, 100 C) with
+the flow's constraints, on 8 threads. Timing is read after detailed
+placement with parasitics estimated from placement and ideal clocks, so
+hold is before the clock tree. Nothing was routed, so no run has a routing
+overflow or DRC count yet. Area is the standard-cell area without taps.
+
+=====  =======  ================  ==============  ==========  ==========  =========  ==========  =========  ===========  =========================
+run    variant  stage reached     outline (um)    WNS (ps)    TNS (ns)    hold (ps)  overflow    DRC        area (um2)   commit (flow, RTL)
+=====  =======  ================  ==============  ==========  ==========  =========  ==========  =========  ===========  =========================
+s1     main     synthesis         none            none        none        none       none        none       10,269       48f0a44
+s2     n9       synthesis         none            none        none        none       none        none       12,013       48f0a44
+1      main     global placement  222.0 x 220.1   not read    not read    not read   not routed  not run    not read     6bca1be, 48f0a44
+2      main     detailed place,   222.0 x 220.1   not read    not read    not read   not routed  not run    not read     5a6ab6e, 48f0a44
+                failed
+3      main     detailed place    222.0 x 220.1   -315.2      -122.4      -12.6      not routed  not run    11,311       380fe10, 48f0a44
+4      main     detailed place    224.5 x 224.1   not read    not read    not read   not routed  not run    not read     see below
+5      main     detailed place    224.5 x 224.1   -307.0      -23.1       -12.6      not routed  not run    11,421       see below
+6      main     detailed place    224.5 x 224.1   -224.4      -7.4        -12.4      not routed  not run    11,404       0b5be48, 1835b9b
+=====  =======  ================  ==============  ==========  ==========  =========  ==========  =========  ===========  =========================
+
+Records:
+
+- ``synthesis.rst``: runs s1 and s2, the cell count by unit and the choice of
+  five median candidates.
+- ``scan_stitch_clamp.rst``: run 1, chain 6 and the clamp.
+- ``fence_legalization.rst``: run 2, cells left in the fence.
+- ``first_placement.rst``: run 3, zones, the damaged crossing exceptions, the
+  test controls and the paths passed on for RTL changes.
+- ``outline.rst``: the outline derived from run 3.
+- ``grid_rail.rst``: run 5, the region's ground cut off at the fence edge.
+- ``outline_placement.rst``: run 6, every check passing at the new outline,
+  the zone table, timing and the time of each step.
+- ``checks.rst``: the floorplan, region and scan-swap checks on bad inputs.
+
+Run 4 placed the new outline with the RTL of run 3 and was overwritten by
+run 5 before it was checked. Its only figure is the wall time of the whole
+flow to a placed database, 27.5 minutes with other work on the same cores.
+Run 6 took 23.8 minutes. The pictures ``placed_layout.png`` and
+``placed_density.png`` are of run 6.
+
+Run 3's timing was read with the constraints as corrected after it (see its
+record), since the flow's own copy had lost the crossing exceptions' ends.
+Runs 4 and 5 used the flow of 0b5be48 without its fence-rail rule (9bd2b61),
+with the RTL of 48f0a44 and f94add0.
