@@ -40,7 +40,8 @@ Run 4 placed the new outline with the RTL of run 3 and was overwritten by
 run 5 before it was checked. Its only figure is the wall time of the whole
 flow to a placed database, 27.5 minutes with other work on the same cores.
 Run 6 took 23.8 minutes. The pictures ``placed_layout.png`` and
-``placed_density.png`` are of run 6.
+``placed_density.png`` are of run 6, written by ``scripts/density_picture.tcl``
+(``make flow-picture``).
 
 Run 3's timing was read with the constraints as corrected after it (see its
 record), since the flow's own copy had lost the crossing exceptions' ends.
