@@ -94,7 +94,8 @@ module mvpp
   // input-row buffers
   mvpp_line_buffer #(
     .DIR(1'b0),
-    .COLUMN_OFFSET(0)
+    .COLUMN_OFFSET(0),
+    .TOP_ROW(1)
   ) u_ib_bwd (
     .clk(vclk),
     .reset(reset),
@@ -108,7 +109,8 @@ module mvpp
 
   mvpp_line_buffer #(
     .DIR(1'b1),
-    .COLUMN_OFFSET(0)
+    .COLUMN_OFFSET(0),
+    .TOP_ROW(1)
   ) u_ib_fwd (
     .clk(vclk),
     .reset(reset),
@@ -120,7 +122,8 @@ module mvpp
     .above1(ib_fwd_above1)
   );
 
-  // a buffer's outputs are zero for slots of the other direction
+  // a buffer's outputs are zero for slots of the other direction, and above2 is
+  // already the row above the window's top row
   assign ib_above2 = ib_fwd_above2 | ib_bwd_above2;
   assign ib_above1 = ib_fwd_above1 | ib_bwd_above1;
 
@@ -131,6 +134,7 @@ module mvpp
     .clk(vclk),
     .reset(reset),
     .scan_en(scan_en),
+    .slot_tag(slot_tag),
     .ing_tag(ing_tag),
     .ing_vec(ing_vec),
     .above2(ib_above2),
@@ -144,7 +148,8 @@ module mvpp
   // median-row buffers
   mvpp_line_buffer #(
     .DIR(1'b0),
-    .COLUMN_OFFSET(1)
+    .COLUMN_OFFSET(1),
+    .TOP_ROW(2)
   ) u_ml_bwd (
     .clk(vclk),
     .reset(reset),
@@ -158,7 +163,8 @@ module mvpp
 
   mvpp_line_buffer #(
     .DIR(1'b1),
-    .COLUMN_OFFSET(1)
+    .COLUMN_OFFSET(1),
+    .TOP_ROW(2)
   ) u_ml_fwd (
     .clk(vclk),
     .reset(reset),

@@ -2,7 +2,8 @@ module mvpp_line_buffer
   import mvpp_pkg::*;
 #(
   parameter logic DIR = 1'b0,
-  parameter int   COLUMN_OFFSET = 0
+  parameter int   COLUMN_OFFSET = 0,
+  parameter int   TOP_ROW = 1
 ) (
   input  logic      clk,
   input  logic      reset,
@@ -37,6 +38,7 @@ module mvpp_line_buffer
   logic         write;
   logic         swap;
   logic         newer_next;
+  logic         top_next;
   logic [7:0]   above1_select [2];
   logic [7:0]   above2_select [2];
   vector_t      lanes [2][8];
@@ -150,14 +152,17 @@ module mvpp_line_buffer
   // The selects are registered one-hot for the slot that follows, with the row
   // roles it will see, so each output is one AND-OR tree. They are all low for a
   // slot of the other direction, so the two directions' outputs can be ORed.
+  // On the window's top row the row above is replicated, so above2 then takes
+  // the newer row as well.
   assign newer_next = newer ^ swap;
+  assign top_next = slot_tag.y == 11'(TOP_ROW);
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) begin
       above1_select[0][k] <= next_active & (next_lane == 3'(k)) & ~newer_next;
       above1_select[1][k] <= next_active & (next_lane == 3'(k)) & newer_next;
-      above2_select[0][k] <= next_active & (next_lane == 3'(k)) & newer_next;
-      above2_select[1][k] <= next_active & (next_lane == 3'(k)) & ~newer_next;
+      above2_select[0][k] <= next_active & (next_lane == 3'(k)) & (newer_next ^ top_next);
+      above2_select[1][k] <= next_active & (next_lane == 3'(k)) & ~(newer_next ^ top_next);
     end
   end
 

@@ -6,6 +6,9 @@ module mvpp_median
   input  logic      clk,
   input  logic      reset,
   input  logic      scan_en,
+  // verilator lint_off UNUSEDSIGNAL
+  input  tag_t      slot_tag,
+  // verilator lint_on UNUSEDSIGNAL
   input  tag_t      ing_tag,
   input  vector_t   ing_vec,
   input  vector_t   above2,
@@ -94,22 +97,25 @@ module mvpp_median
   // The edges are replicated as columns enter, so the window already holds the clamped
   // neighbourhood of its slot. A row's column 0 also fills the centre column, and the
   // flush column at x == W repeats the east column.
+  // The edges are decoded a cycle ahead from the tag entering the ingress register,
+  // and the line buffers already replicate the top row into above2.
   logic [10:0] row_length;
   logic        left_edge;
   logic        right_edge;
-  logic        top_edge;
   logic        bottom_edge;
   vector_t     column [3];
   vector_t     incoming [3];
   vector_t     window [3][3];
 
-  assign row_length = banks[ing_tag.bank].row_length;
-  assign left_edge = ing_tag.x == 11'd0;
-  assign right_edge = ing_tag.x == row_length;
-  assign top_edge = ing_tag.y == 11'd1;
-  assign bottom_edge = ing_tag.flush_row == 2'd1;
+  assign row_length = banks[slot_tag.bank].row_length;
 
-  assign column[0] = top_edge ? above1 : above2;
+  always_ff @(posedge clk) begin
+    left_edge <= slot_tag.x == 11'd0;
+    right_edge <= slot_tag.x == row_length;
+    bottom_edge <= slot_tag.flush_row == 2'd1;
+  end
+
+  assign column[0] = above2;
   assign column[1] = above1;
   assign column[2] = bottom_edge ? above1 : ing_vec;
 

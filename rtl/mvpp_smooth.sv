@@ -63,7 +63,6 @@ module mvpp_smooth
   } entry_t;
 
   logic [10:0] row_end [BANKS];
-  logic top_edge;
   logic bottom_edge;
   logic left_edge;
   logic right_edge;
@@ -79,14 +78,14 @@ module mvpp_smooth
 
   // edges and cost shift are decoded a cycle ahead from the tag entering the median's last stage
   always_ff @(posedge clk) begin
-    top_edge <= med_slot_tag.y == 11'd2;
     bottom_edge <= med_slot_tag.flush_row == 2'd2;
     left_edge <= med_slot_tag.x == 11'd2;
     right_edge <= med_slot_tag.x == row_end[med_slot_tag.bank];
     cost_shift <= banks[med_slot_tag.bank].smooth_cost_shift;
   end
 
-  assign column_in[0] = top_edge ? above1 : above2;
+  // the line buffers already replicate the top row into above2
+  assign column_in[0] = above2;
   assign column_in[1] = above1;
   assign column_in[2] = bottom_edge ? above1 : med_vec;
 
