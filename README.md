@@ -44,7 +44,7 @@ grid, and holds the placed design to the floorplan and scan targets.
 | `make test` | `signoff run --only lock,design,bench` | `build/signoff/test` |
 | `make early` | `signoff run --early` on the placed database, every mode | `build/signoff/early` |
 | `make placed` | `signoff run --only placement,macros,grid` on the placed database | `build/signoff/placed` |
-| `make flow-check` | the floorplan and scan check of the placed database | printed |
+| `make flow-check` | the flow's own checks of the placed database (`scripts/check_*.tcl`): floorplan, scan chains, region supply | printed |
 | `make ci` | `make test`, then `make ci-flow`: the flow through placement, `early`, `placed` and `flow-check` | |
 | `make signoff` | fails for now, because the flow stops after placement | |
 
