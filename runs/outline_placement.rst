@@ -54,17 +54,25 @@ direction multiplexer and ten levels of the window's logic in the same cycle.
 The input-row buffer's lane register feeds the median window in the same way
 (-67 ps). Both paths were passed on for an RTL change.
 
-====================  ==========  ==========  ==========
-                      run 3       run 5       run 6
-====================  ==========  ==========  ==========
-RTL                   48f0a44     f94add0     1835b9b
-setup WNS             -315.2 ps   -307.0 ps   -224.4 ps
-setup TNS             -122.4 ns   -23.1 ns    -7.4 ns
-failing endpoints     1,069       249         168
-hold WNS (fast)       -12.6 ps    -12.6 ps    -12.4 ps
-cell area             11,311 um2  11,421 um2  11,404 um2
-SLVT cells            0           0           0
-====================  ==========  ==========  ==========
+====================  ==========  ==========  ==========  ==========
+                      run 3       run 5       run 6       run 7
+====================  ==========  ==========  ==========  ==========
+RTL                   48f0a44     f94add0     1835b9b     98f1509
+setup WNS             -315.2 ps   -307.0 ps   -224.4 ps   -104.3 ps
+setup TNS             -122.4 ns   -23.1 ns    -7.4 ns     -5.6 ns
+failing endpoints     1,069       249         168         147
+hold WNS (fast)       -12.6 ps    -12.6 ps    -12.4 ps    -12.6 ps
+cell area             11,311 um2  11,421 um2  11,404 um2  11,424 um2
+SLVT cells            0           0           0           0
+====================  ==========  ==========  ==========  ==========
+
+Run 7 placed RTL 98f1509, whose line-buffer outputs form one AND-OR tree
+under selects registered a cycle ahead. Every check of ``make flow-check``
+passed again (zones 49.7, 49.1, 55.7 and 33.8%). Its worst path runs from
+the ingress tag register through the median's window-edge compare (seven
+levels) and a NAND gate with a two-level buffer tree into the window's
+multiplexers (-104 ps). The smoothing window's worst is -87 ps, from the
+median-row buffer's above-row select.
 
 Time by step on 8 threads: synthesis 5.9 minutes, database and floorplan
 3.1, global placement without pins 2.1, pins 0.4, global placement 7.9,
