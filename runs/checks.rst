@@ -56,4 +56,8 @@ Setup
 =====
 
 ``scripts/check_setup.tcl`` failed on run 5's grid (``PSM-0069`` on VDD_SW
-and VSS) before the fence rule, and passed on run 6.
+and VSS) before the fence rule, and passed on run 6. Its checks of timing
+setup, placement, macros and supplies were then removed, because the
+sign-off command makes them (CI's early and placed runs). It now holds only
+the flow's own constraints to patterns that match something; that part was
+not yet seen to fail on a bad input.
