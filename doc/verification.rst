@@ -258,14 +258,17 @@ outputs, where the domain reset crosses into ``vclk`` next to their slots.
 Mutants
 -------
 
-=============  ===========  ===========  ==========================
-draw           all          control      survivors
-=============  ===========  ===========  ==========================
-default        28 of 30     19 of 20     7, 27, 107
-``--seed 2``   29 of 30     17 of 20     8, 90, 91, 106
-=============  ===========  ===========  ==========================
+=============  ========  ===========  ===========  ==========================
+draw           commit    all          control      survivors
+=============  ========  ===========  ===========  ==========================
+default        d345077   28 of 30     19 of 20     7, 27, 107
+``--seed 2``   d345077   29 of 30     17 of 20     8, 90, 91, 106
+default        77aab9b   29 of 30     19 of 20     7, 107
+=============  ========  ===========  ===========  ==========================
 
-Both draws pass their bars (26 of 30 and 14 of 20). The survivors below change
+The last row is the RTL after the timing changes of the placement runs
+(``--only mutants,coverage``, 431 s on three cores), with the same draw. Every
+draw passes its bars (26 of 30 and 14 of 20). The survivors below change
 no output of the RTL, so no run can catch them. The sign-off proof did not
 settle them within its time limit.
 
@@ -304,10 +307,10 @@ buffer to word 255 at slot 0, no longer exists in the RTL at a latency of 30.
 Coverage
 --------
 
-All runs together reach 100% of the RTL's lines (521 of 521) and 99.0% of its
-branches (202 of 204). The two arms not reached are the ``else`` of the window
-registers' own enable in ``mvpp_median`` (line 121) and ``mvpp_smooth`` (line
-107). The window clocks are gated by the same enable, so the registers see no
+At 77aab9b all runs together reach 100% of the RTL's lines (528 of 528) and
+98.9% of its branches (186 of 188). The two arms not reached are the ``else``
+of the window registers' own enable in ``mvpp_median`` (line 127) and
+``mvpp_smooth`` (line 106). The window clocks are gated by the same enable, so the registers see no
 edge without it. The arm is reached only with the gates forced open by
 ``scan_en``, which the runs hold low because the netlist runs of the same bench
 would shift their chains.
