@@ -59,5 +59,9 @@ Setup
 and VSS) before the fence rule, and passed on run 6. Its checks of timing
 setup, placement, macros and supplies were then removed, because the
 sign-off command makes them (CI's early and placed runs). It now holds only
-the flow's own constraints to patterns that match something; that part was
-not yet seen to fail on a bad input.
+the flow's own constraints to patterns that match something. Given a copy of
+``flow/flow.sdc`` with one added exception on a pin that does not exist
+(``CHECK_SDC``, run 7's database), it fails as it should::
+
+    FAIL constraint objects           1 patterns match nothing in flow_bad.sdc {get_pins u_ingress/no_such_register/D}
+    setup check failed: 1 targets missed
