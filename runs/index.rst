@@ -21,6 +21,7 @@ s2     n9       synthesis         none            none        none        none  
 5      main     detailed place    224.5 x 224.1   -307.0      -23.1       -12.6      not routed  not run    11,421       see below
 6      main     detailed place    224.5 x 224.1   -224.4      -7.4        -12.4      not routed  not run    11,404       0b5be48, 1835b9b
 7      main     detailed place    224.5 x 224.1   -104.3      -5.6        -12.6      not routed  not run    11,424       0b5be48, 98f1509
+8      main     detailed place    224.5 x 224.1   -165.9      -2.8        -12.5      not routed  not run    11,531       0b5be48, 77aab9b
 =====  =======  ================  ==============  ==========  ==========  =========  ==========  =========  ===========  =========================
 
 Records:
@@ -33,7 +34,7 @@ Records:
   test controls and the paths passed on for RTL changes.
 - ``outline.rst``: the outline derived from run 3.
 - ``grid_rail.rst``: run 5, the region's ground cut off at the fence edge.
-- ``outline_placement.rst``: runs 6 and 7, every check passing at the new
+- ``outline_placement.rst``: runs 6 to 8, every check passing at the new
   outline, the zone table, timing and the time of each step.
 - ``checks.rst``: the floorplan, region and scan-swap checks on bad inputs.
 

@@ -1,6 +1,6 @@
-================================================
-Placement run 6: the outline and fence at rest
-================================================
+====================================================
+Placement runs 6 to 8: the outline and fence at rest
+====================================================
 
 Run 6 placed RTL 1835b9b (line-buffer reads from the hold register only)
 with the flow of 0b5be48: core 224.5 x 224.1 um, fence 52.0 x 132.3 um with
@@ -54,17 +54,17 @@ direction multiplexer and ten levels of the window's logic in the same cycle.
 The input-row buffer's lane register feeds the median window in the same way
 (-67 ps). Both paths were passed on for an RTL change.
 
-====================  ==========  ==========  ==========  ==========
-                      run 3       run 5       run 6       run 7
-====================  ==========  ==========  ==========  ==========
-RTL                   48f0a44     f94add0     1835b9b     98f1509
-setup WNS             -315.2 ps   -307.0 ps   -224.4 ps   -104.3 ps
-setup TNS             -122.4 ns   -23.1 ns    -7.4 ns     -5.6 ns
-failing endpoints     1,069       249         168         147
-hold WNS (fast)       -12.6 ps    -12.6 ps    -12.4 ps    -12.6 ps
-cell area             11,311 um2  11,421 um2  11,404 um2  11,424 um2
-SLVT cells            0           0           0           0
-====================  ==========  ==========  ==========  ==========
+====================  ==========  ==========  ==========  ==========  ==========
+                      run 3       run 5       run 6       run 7       run 8
+====================  ==========  ==========  ==========  ==========  ==========
+RTL                   48f0a44     f94add0     1835b9b     98f1509     77aab9b
+setup WNS             -315.2 ps   -307.0 ps   -224.4 ps   -104.3 ps   -165.9 ps
+setup TNS             -122.4 ns   -23.1 ns    -7.4 ns     -5.6 ns     -2.8 ns
+failing endpoints     1,069       249         168         147         55
+hold WNS (fast)       -12.6 ps    -12.6 ps    -12.4 ps    -12.6 ps    -12.5 ps
+cell area             11,311 um2  11,421 um2  11,404 um2  11,424 um2  11,531 um2
+SLVT cells            0           0           0           0           0
+====================  ==========  ==========  ==========  ==========  ==========
 
 Run 7 placed RTL 98f1509, whose line-buffer outputs form one AND-OR tree
 under selects registered a cycle ahead. Every check of ``make flow-check``
@@ -73,6 +73,22 @@ the ingress tag register through the median's window-edge compare (seven
 levels) and a NAND gate with a two-level buffer tree into the window's
 multiplexers (-104 ps). The smoothing window's worst is -87 ps, from the
 median-row buffer's above-row select.
+
+Run 8 placed RTL 77aab9b, which decodes the median window's edges a cycle
+ahead, and passed every check. The median is clean but for one endpoint, and
+TNS halved to -2.8 ns on 55 endpoints, yet the worst path is now in the
+smoothing divider (-166 ps). Its start flop stands at (221, 15) um and its end
+flop at (177, 17) um, while the gates between them were placed at x = 130 to
+138 um in the forward median-row channel, so about 370 ps of the path is
+wire and buffers::
+
+    Startpoint: u_smooth/u_divider.g_component[1].first_remainder[17]$_DFF_P_
+    Endpoint: u_smooth/u_divider.g_component[1].g_stage[18].g_register.held_remainder[20]$_DFF_P_
+     131.41  322.37 ^ place8055/Y (BUFx2_ASAP7_75t_R)
+            -165.88   slack (VIOLATED)
+
+The first remainder is read 18 stages after it is made, so its cone is pulled
+between both ends of the divider.
 
 Time by step on 8 threads: synthesis 5.9 minutes, database and floorplan
 3.1, global placement without pins 2.1, pins 0.4, global placement 7.9,
