@@ -1,3 +1,11 @@
+# setup repair before legalization
+# Placement leaves some register outputs on long wires and some nets that
+# cross units on small drivers. They are repaired here, ahead of the tree, so
+# that the placed design is judged without them, and the buffers that repair
+# adds then join the switched group by the rule below.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -skip_gate_cloning
+
 # switched region before legalization
 # Cells that placement and repair add join no group, so legalization would
 # leave those on the region's nets outside the fence on VDD. A new cell joins
