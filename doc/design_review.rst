@@ -57,11 +57,11 @@ S2     serious   A fast re-entry into game mode reads a stale     Four-phase han
 S3     serious   A ``pm_rst_n`` pulse alone, with VDD_SW off,     The ``pm_iso`` register, its synchronizer and   Bench run ``test=resets_off``: ``rst_n`` and
                  resets the ``pm_iso`` register to 0 and opens    the clamp enable reset to isolated and stay so  ``pm_rst_n`` alone in mid-traffic with VDD_SW
                  the clamps on the unpowered region.              until a low ``pm_iso`` is sampled.              off. Also ``test=resets_isolated``.
-S4     serious   Buffers that repair and the clock tree add       New cells on region-internal nets join the      Not built yet: the flow's region assignment
-                 between region flops get top-level names, sit    region's group and supply after every repair,   and the netlist check belong to the first
-                 outside the fence on VDD and are fed by          tree and ECO step, and a netlist check holds    routed run.
-                 unclamped region nets.                           that clamps are the only VDD loads of region
-                                                                  nets.
+S4     serious   Buffers that repair and the clock tree add       New cells on region-internal nets join the      ``scripts/check_region_supply.tcl`` in CI on
+                 between region flops get top-level names, sit    region's group and supply after every repair,   the placed database (run lead-5: 5,972
+                 outside the fence on VDD and are fed by          tree and ECO step, and a netlist check holds    region nets, none with an unclamped VDD
+                 unclamped region nets.                           that clamps are the only VDD loads of region    load). The tree and ECO steps are not built
+                                                                  nets.                                           yet.
 S5     moderate  Settings sent during a field-end flush may       Both flush rows use the bank of the field's     Bench run ``test=settings``: settings inside
                  reach only the second flush row.                 last input row.                                 every field-end flush.
 S6     moderate  With 16-block rows a configuration beat after    Three setting banks, so a row's bank outlives   Bench run ``test=settings`` at W = 16 and 24,

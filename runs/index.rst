@@ -8,21 +8,26 @@ placement with parasitics estimated from placement and ideal clocks, so
 hold is before the clock tree. Nothing was routed, so no run has a routing
 overflow or DRC count yet. Area is the standard-cell area without taps.
 
-=====  =======  ================  ==============  ==========  ==========  =========  ==========  =========  ===========  =========================
-run    variant  stage reached     outline (um)    WNS (ps)    TNS (ns)    hold (ps)  overflow    DRC        area (um2)   commit (flow, RTL)
-=====  =======  ================  ==============  ==========  ==========  =========  ==========  =========  ===========  =========================
-s1     main     synthesis         none            none        none        none       none        none       10,269       48f0a44
-s2     n9       synthesis         none            none        none        none       none        none       12,013       48f0a44
-1      main     global placement  222.0 x 220.1   not read    not read    not read   not routed  not run    not read     6bca1be, 48f0a44
-2      main     detailed place,   222.0 x 220.1   not read    not read    not read   not routed  not run    not read     5a6ab6e, 48f0a44
-                failed
-3      main     detailed place    222.0 x 220.1   -315.2      -122.4      -12.6      not routed  not run    11,311       380fe10, 48f0a44
-4      main     detailed place    224.5 x 224.1   not read    not read    not read   not routed  not run    not read     see below
-5      main     detailed place    224.5 x 224.1   -307.0      -23.1       -12.6      not routed  not run    11,421       see below
-6      main     detailed place    224.5 x 224.1   -224.4      -7.4        -12.4      not routed  not run    11,404       0b5be48, 1835b9b
-7      main     detailed place    224.5 x 224.1   -104.3      -5.6        -12.6      not routed  not run    11,424       0b5be48, 98f1509
-8      main     detailed place    224.5 x 224.1   -165.9      -2.8        -12.5      not routed  not run    11,531       0b5be48, 77aab9b
-=====  =======  ================  ==============  ==========  ==========  =========  ==========  =========  ===========  =========================
+======  =======  ================  ==============  ==========  ==========  =========  ==========  =========  ===========  =========================
+run     variant  stage reached     outline (um)    WNS (ps)    TNS (ns)    hold (ps)  overflow    DRC        area (um2)   commit (flow, RTL)
+======  =======  ================  ==============  ==========  ==========  =========  ==========  =========  ===========  =========================
+s1      main     synthesis         none            none        none        none       none        none       10,269       48f0a44
+s2      n9       synthesis         none            none        none        none       none        none       12,013       48f0a44
+1       main     global placement  222.0 x 220.1   not read    not read    not read   not routed  not run    not read     6bca1be, 48f0a44
+2       main     detailed place,   222.0 x 220.1   not read    not read    not read   not routed  not run    not read     5a6ab6e, 48f0a44
+                 failed
+3       main     detailed place    222.0 x 220.1   -315.2      -122.4      -12.6      not routed  not run    11,311       380fe10, 48f0a44
+4       main     detailed place    224.5 x 224.1   not read    not read    not read   not routed  not run    not read     see below
+5       main     detailed place    224.5 x 224.1   -307.0      -23.1       -12.6      not routed  not run    11,421       see below
+6       main     detailed place    224.5 x 224.1   -224.4      -7.4        -12.4      not routed  not run    11,404       0b5be48, 1835b9b
+7       main     detailed place    224.5 x 224.1   -104.3      -5.6        -12.6      not routed  not run    11,424       0b5be48, 98f1509
+8       main     detailed place    224.5 x 224.1   -165.9      -2.8        -12.5      not routed  not run    11,531       0b5be48, 77aab9b
+lead-1  lead     detailed place    224.5 x 224.1   -307.0      -23.1       -12.6      not routed  not run    11,421       flow of f94add0, f94add0
+lead-2  lead     detailed place    224.5 x 224.1   -224.4      not read    not read   not routed  not run    not read     flow of 1835b9b, 1835b9b
+lead-3  lead     detailed place    224.5 x 224.1   -104.3      -5.6        -12.6      not routed  not run    11,424       flow of 98f1509, 98f1509
+lead-4  lead     detailed place    224.5 x 224.1   -165.9      -2.8        -12.5      not routed  not run    11,531       flow of 77aab9b, 77aab9b
+lead-5  lead     detailed place    224.5 x 224.1   -20.2       -0.06       -12.6      not routed  not run    11,532       setup repair in place.tcl, 77aab9b
+======  =======  ================  ==============  ==========  ==========  =========  ==========  =========  ===========  =========================
 
 Records:
 
@@ -37,12 +42,15 @@ Records:
 - ``outline_placement.rst``: runs 6 to 8, every check passing at the new
   outline, the zone table, timing and the time of each step.
 - ``checks.rst``: the floorplan, region and scan-swap checks on bad inputs.
+- ``rtl_timing.rst``: runs lead-1 to lead-5, the RTL changes that the placed
+  timing called for, and the setup repair ahead of legalization. Variant
+  ``lead`` ran on 4 threads (cores 11 to 14) beside variant ``main``. The
+  pictures ``placed_layout.png`` and ``placed_density.png`` are of run lead-5.
 
 Run 4 placed the new outline with the RTL of run 3 and was overwritten by
 run 5 before it was checked. Its only figure is the wall time of the whole
 flow to a placed database, 27.5 minutes with other work on the same cores.
-Run 6 took 23.8 minutes. The pictures ``placed_layout.png`` and
-``placed_density.png`` are of run 6, written by ``scripts/density_picture.tcl``
+Run 6 took 23.8 minutes. The pictures are written by ``scripts/density_picture.tcl``
 (``make flow-picture``).
 
 Run 3's timing was read with the constraints as corrected after it (see its
