@@ -60,13 +60,16 @@ export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
 export POST_PDN_TCL         = $(FLOW_DIR)/region_supply.tcl
 
 # placement
-# Routability mode is left off: its six rounds took a fifth of the global placement's
-# time while under 0.4% of the routing tiles overflowed.
+# Routability mode is left off: its six rounds took a fifth of the global
+# placement's time while under 0.4% of the routing tiles overflowed. A target
+# density of 0.70 keeps each unit's cone together. At 0.62 the smoothing
+# divider's gates spread over 90 um and the same netlist missed the clock by
+# 166 ps instead of 3 ps, with every zone still within 55%.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL           = $(FLOW_DIR)/pins.tcl
 export PRE_DETAIL_PLACE_TCL           = $(FLOW_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL          = $(FLOW_DIR)/region_supply.tcl
-export PLACE_DENSITY        ?= 0.62
+export PLACE_DENSITY        ?= 0.70
 export GPL_ROUTABILITY_DRIVEN ?= 0
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
