@@ -62,9 +62,9 @@ export POST_PDN_TCL         = $(FLOW_DIR)/region_supply.tcl
 # placement
 # Routability mode is left off: its six rounds took a fifth of the global
 # placement's time while under 0.4% of the routing tiles overflowed. A target
-# density of 0.70 keeps each unit's cone together. At 0.62 the smoothing
-# divider's gates spread over 90 um and the same netlist missed the clock by
-# 166 ps instead of 3 ps, with every zone still within 55%.
+# density of 0.70 keeps each unit's cones closer together. With the setup
+# repair of place.tcl the same netlist placed at -2.7 ps, against -20.2 ps at
+# 0.62, and every zone stayed within 53%.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL           = $(FLOW_DIR)/pins.tcl
 export PRE_DETAIL_PLACE_TCL           = $(FLOW_DIR)/place.tcl
