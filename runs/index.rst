@@ -22,6 +22,7 @@ s2      n9       synthesis         none            none        none        none 
 6       main     detailed place    224.5 x 224.1   -224.4      -7.4        -12.4      not routed  not run    11,404       0b5be48, 1835b9b
 7       main     detailed place    224.5 x 224.1   -104.3      -5.6        -12.6      not routed  not run    11,424       0b5be48, 98f1509
 8       main     detailed place    224.5 x 224.1   -165.9      -2.8        -12.5      not routed  not run    11,531       0b5be48, 77aab9b
+9       d70      detailed place    224.5 x 224.1   -2.7        -0.003      -12.6      not routed  not run    11,430       cb98bcc at 0.70, 77aab9b
 lead-1  lead     detailed place    224.5 x 224.1   -307.0      -23.1       -12.6      not routed  not run    11,421       flow of f94add0, f94add0
 lead-2  lead     detailed place    224.5 x 224.1   -224.4      not read    not read   not routed  not run    not read     flow of 1835b9b, 1835b9b
 lead-3  lead     detailed place    224.5 x 224.1   -104.3      -5.6        -12.6      not routed  not run    11,424       flow of 98f1509, 98f1509
@@ -41,6 +42,7 @@ Records:
 - ``grid_rail.rst``: run 5, the region's ground cut off at the fence edge.
 - ``outline_placement.rst``: runs 6 to 8, every check passing at the new
   outline, the zone table, timing and the time of each step.
+- ``placement_density.rst``: run 9, the target density of 0.70.
 - ``checks.rst``: the floorplan, region and scan-swap checks on bad inputs.
 - ``rtl_timing.rst``: runs lead-1 to lead-5, the RTL changes that the placed
   timing called for, and the setup repair ahead of legalization. Variant
