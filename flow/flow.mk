@@ -38,9 +38,9 @@ flow-place:
 flow-check: flow-place
 	status=0; \
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_setup.tcl RUN_LOG_NAME_STEM=check_setup || status=1; \
-	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_DIR=$(FLOW_ROOT)/flow \
+	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_DIR=$(FLOW_ROOT)/flow taskset -c $(FLOW_CPUS) \
 	  openroad -no_init -no_splash -exit $(FLOW_ROOT)/scripts/check_floorplan.tcl || status=1; \
-	FLOW_RESULTS=$(FLOW_RESULTS) \
+	FLOW_RESULTS=$(FLOW_RESULTS) taskset -c $(FLOW_CPUS) \
 	  openroad -no_init -no_splash -exit $(FLOW_ROOT)/scripts/check_region_supply.tcl || status=1; \
 	exit $$status
 
@@ -48,7 +48,7 @@ flow-timing: flow-place
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/report_placed.tcl RUN_LOG_NAME_STEM=report_placed
 
 flow-picture: flow-place
-	FLOW_RESULTS=$(FLOW_RESULTS) QT_QPA_PLATFORM=offscreen \
+	FLOW_RESULTS=$(FLOW_RESULTS) QT_QPA_PLATFORM=offscreen taskset -c $(FLOW_CPUS) \
 	  openroad -no_init -no_splash -gui -exit $(FLOW_ROOT)/scripts/density_picture.tcl
 
 flow-clean:
