@@ -23,6 +23,7 @@ s2      n9       synthesis         none            none        none        none 
 7       main     detailed place    224.5 x 224.1   -104.3      -5.6        -12.6      not routed  not run    11,424       0b5be48, 98f1509
 8       main     detailed place    224.5 x 224.1   -165.9      -2.8        -12.5      not routed  not run    11,531       0b5be48, 77aab9b
 9       d70      detailed place    224.5 x 224.1   -2.7        -0.003      -12.6      not routed  not run    11,430       cb98bcc at 0.70, 77aab9b
+10      main     detailed place    224.5 x 224.1   0.0         0.0         -12.6      not routed  not run    11,351       aa412af, 77aab9b
 lead-1  lead     detailed place    224.5 x 224.1   -307.0      -23.1       -12.6      not routed  not run    11,421       flow of f94add0, f94add0
 lead-2  lead     detailed place    224.5 x 224.1   -224.4      not read    not read   not routed  not run    not read     flow of 1835b9b, 1835b9b
 lead-3  lead     detailed place    224.5 x 224.1   -104.3      -5.6        -12.6      not routed  not run    11,424       flow of 98f1509, 98f1509
@@ -42,17 +43,18 @@ Records:
 - ``grid_rail.rst``: run 5, the region's ground cut off at the fence edge.
 - ``outline_placement.rst``: runs 6 to 8, every check passing at the new
   outline, the zone table, timing and the time of each step.
-- ``placement_density.rst``: run 9, the target density of 0.70.
+- ``placement_density.rst``: runs 9 and 10, the target density of 0.70.
 - ``checks.rst``: the floorplan, region and scan-swap checks on bad inputs.
 - ``rtl_timing.rst``: runs lead-1 to lead-5, the RTL changes that the placed
   timing called for, and the setup repair ahead of legalization. Variant
   ``lead`` ran on 4 threads (cores 11 to 14) beside variant ``main``. The
-  pictures ``placed_layout.png`` and ``placed_density.png`` are of run lead-5.
+  pictures ``placed_layout.png`` and ``placed_density.png`` are of run 10.
 
 Run 4 placed the new outline with the RTL of run 3 and was overwritten by
 run 5 before it was checked. Its only figure is the wall time of the whole
 flow to a placed database, 27.5 minutes with other work on the same cores.
-Run 6 took 23.8 minutes. The pictures are written by ``scripts/density_picture.tcl``
+Run 6 took 23.8 minutes, and run 10, with the setup repair and beside other
+runs on the machine, 28.9 minutes. The pictures are written by ``scripts/density_picture.tcl``
 (``make flow-picture``).
 
 Run 3's timing was read with the constraints as corrected after it (see its

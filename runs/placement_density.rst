@@ -1,6 +1,6 @@
-==================================
-Placement run 9: target density
-==================================
+=========================================
+Placement runs 9 and 10: target density
+=========================================
 
 Run 9 repeated the placement of run 8's netlist (RTL 77aab9b) from its pin
 placement onwards, as variant ``d70``, with a target density of 0.70 instead
@@ -33,8 +33,24 @@ zone east, south      56.9%            not read         48.4%
 zone region           33.8%            not read         33.8%
 ====================  ===============  ===============  ===============
 
-The floorplan and region checks passed on run 9. The density is now 0.70 in
-the flow's configuration. This rests on one placement of one netlist, and
-the next full run of ``main`` (run 10) is its confirmation. Global placement
-took 9.2 minutes and detailed placement 5.1 minutes, of which the repair was
-2 minutes, while other runs shared the machine.
+The floorplan and region checks passed on run 9, and the density became 0.70
+in the flow's configuration.
+
+Run 10 confirmed it from a clean build folder (``make flow-clean`` and
+``make flow-place`` with the flow of aa412af and the same RTL). Setup is met
+at the slow corner, with no failing endpoint, and every check of
+``make flow-check`` passed::
+
+    setup WNS 0.0 ps, TNS 0.0 ps at slow, hold WNS -12.6 ps at fast
+    failing setup endpoints: 0
+    PASS utilization                  48.6% of 23760 um2 free of macros (plan 53%), cells 11544 um2, core 224.53 x 224.10 um
+    PASS zone west                    50.6% (4126 of 8158 um2, x 2.2-88.4 y 2.2-226.3)
+    PASS zone middle                  49.1% (4011 of 8162 um2, x 88.4-174.7 y 2.2-226.3)
+    PASS zone east_south              52.5% (2504 of 4774 um2, x 174.7-226.7 y 2.2-94.0)
+    PASS zone region                  33.8% (902 of 2666 um2, x 174.7-226.7 y 94.0-226.3)
+
+Run 10 took 28.9 minutes on 8 threads while other runs shared the machine:
+synthesis 7.3, database and floorplan 2.8, global placement without pins
+2.2, pins 0.4, global placement 9.6, repair 1.9 and detailed placement 4.2
+(of which the setup repair and the region grouping took 1.3). Hold stays
+-12.6 ps before the clock tree, and nothing was routed.
