@@ -11,7 +11,7 @@ OpenROAD-flow-scripts.
 
 ![Placed layout of mvpp](runs/placed_layout.png)
 
-The picture shows the placed design of run lead-5 (RTL 77aab9b): the input-row
+The picture shows the placed design of run 10 (RTL 77aab9b): the input-row
 memory pairs in the west, the median-row pairs in the middle, the fenced
 switched region with its six coarse-row memories in the north-east, and the
 median, smoothing and egress logic in the bands between them.
@@ -25,16 +25,16 @@ for a routed database (see the status below).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | vclk 1.188 GHz (841.7 ps) at SS, 0.63 V, 100 C, 25 ps setup uncertainty, 5% OCV | placed WNS -20.2 ps, TNS -0.06 ns, 9 failing endpoints, ideal clocks, parasitics estimated from placement | lead-5, 77aab9b |
-| trial netlist timing | placed WNS no worse than -42 ps | -20.2 ps | lead-5, 77aab9b |
+| clock | vclk 1.188 GHz (841.7 ps) at SS, 0.63 V, 100 C, 25 ps setup uncertainty, 5% OCV | placed WNS 0.0 ps, TNS 0.0 ns, no failing endpoint, ideal clocks, parasitics estimated from placement | run 10, 77aab9b |
+| trial netlist timing | placed WNS no worse than -42 ps | 0.0 ps (-20.2 ps at a target density of 0.62) | run 10 (lead-5), 77aab9b |
 | hold | 8 ps uncertainty, fast corner | not judged: no clock tree yet | |
 | throughput | a block row of both fields within 8,800 cycles | 7,688 cycles in the densest period with a field end | bench `workload`, 77aab9b |
 | latency | at most 30 cycles, fixed, same in both functional modes | 30 cycles in every run, func_on and func_off | bench, 77aab9b |
-| size | about 50,000 cells and 14 SRAM macros, at most 100,000 | 76,407 cells at synthesis with five median candidates, 77,880 placed | lead-4, lead-5, 77aab9b |
-| utilization | 53% of the area free of macros, every zone at or below 65% | 49.3% placed, zones 49.9%, 49.4%, 56.9% and 33.8% (region) | lead-5, 77aab9b |
-| outline | close to square | core 224.5 x 224.1 um, die 228.9 x 228.4 um | lead-5 |
-| Vt mix | SLVT at most 25% of cells | 0% (LVT 27,449, RVT 50,431) | lead-5 |
-| layers | signals on M1 to M7, M8 and M9 for power | M2 to M7 set for signals; nothing routed yet | lead-5 |
+| size | about 50,000 cells and 14 SRAM macros, at most 100,000 | 76,407 cells at synthesis with five median candidates, 75,839 placed | lead-4, run 10, 77aab9b |
+| utilization | 53% of the area free of macros, every zone at or below 65% | 48.6% placed, zones 50.6%, 49.1%, 52.5% and 33.8% (region) | run 10, 77aab9b |
+| outline | close to square | core 224.5 x 224.1 um, die 228.9 x 228.4 um | run 10 |
+| Vt mix | SLVT at most 25% of cells | 0% (LVT 27,443, RVT 48,396) | run 10 |
+| layers | signals on M1 to M7, M8 and M9 for power | M2 to M7 set for signals; nothing routed yet | run 10 |
 | scan | full scan, eight chains within one domain | 13,303 scan flops on chains of 2,004 (six), 1,271 (VDD_SW) and 8 (pm_clk), each shifted in simulation | lead-5, `make scan-shift` |
 | testbench | self-checking against the model | 11 of 11 runs pass | `make test`, 77aab9b |
 | mutants | the sign-off command's bars (26 of 30, 14 of 20) | 29 of 30, 19 of 20 | 77aab9b |
