@@ -75,6 +75,20 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 
 # timing repair
-export HOLD_SLACK_MARGIN    ?= 10
+export HOLD_SLACK_MARGIN    ?= 5
 export SETUP_SLACK_MARGIN   ?= 0
 export TNS_END_PERCENT      ?= 100
+
+# clock tree
+# The tree is built with one buffer size, and timing is repaired in the
+# post-tree hook once the constraints are read against the built tree.
+export PRE_CTS_TCL             = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL            = $(FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING  = 1
+export CTS_BUF_LIST            = BUFx12_ASAP7_75t_L
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/region_legalize.tcl
+
+# final database
+export PRE_FINAL_REPORT_TCL    = $(FLOW_DIR)/final.tcl

@@ -19,7 +19,7 @@ FLOW_MAKE     = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_H
                 $(if $(MEDIAN_CANDIDATES),MEDIAN_CANDIDATES=$(MEDIAN_CANDIDATES)) \
                 $(FLOW_ARGS)
 
-.PHONY: flow-synth flow-floorplan flow-place flow-check flow-timing flow-picture flow-clean
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-check flow-timing flow-picture flow-clean
 
 # reruns one flow step on the saved database of the step before it
 flow-do-%:
@@ -33,6 +33,19 @@ flow-floorplan:
 
 flow-place:
 	$(FLOW_MAKE) place
+
+flow-cts: flow-place
+	$(FLOW_MAKE) cts
+
+flow-grt: flow-cts
+	$(FLOW_MAKE) grt
+
+flow-route: flow-grt
+	$(FLOW_MAKE) route
+
+# fill, final report and GDS
+flow-final: flow-route
+	$(FLOW_MAKE) finish
 
 # every check runs, and the target fails if any of them failed
 flow-check: flow-place

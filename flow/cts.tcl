@@ -1,0 +1,105 @@
+# clock wire estimate
+# The platform estimates every clock wire at 51 ohm/um. The tree is routed
+# mostly on M5 (19 ohm/um), so it is sized for that layer.
+set_wire_rc -clock -layer M5
+
+source $::env(FLOW_DIR)/region_legalize.tcl
+
+# macro clock pins
+# The tree builder gives macro clock pins a tree of their own, which clocks
+# the SRAMs well ahead of the registers and far apart from each other. The
+# pins leave the clock while the tree is built. Every SRAM input comes
+# straight from a register and needs 50 ps of hold, so each SRAM then gets a
+# buffer of its own, fed from the registers' tree three levels above its
+# leaves. A clock pin of 25 fF hung on such a net directly skewed the leaves
+# below it by up to 70 ps.
+set ::macro_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm clk]
+    lappend ::macro_clock_pins $iterm [[$iterm getNet] getName]
+    $iterm disconnect
+  }
+}
+set ::macro_clock_levels 3
+
+# nets of a tree below the root through buffers, each with its depth and
+# whether it clocks a register
+proc tree_nets {root} {
+  set pending [list [[ord::get_db_block] findNet $root] 0]
+  set found {}
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net depth]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isOutputSignal]} {
+        continue
+      } elseif {[string match BUF* $master]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {[$output getNet] != "NULL"} {
+          lappend pending [$output getNet] [expr {$depth + 1}]
+        }
+      } elseif {[string match DFF* $master] || [string match SDF* $master]} {
+        incr registers
+      }
+    }
+    lappend found [list $net $depth [expr {$registers > 0}]]
+  }
+  return $found
+}
+
+# the net with a pin nearest to a point, and that distance
+proc nearest {nets x y} {
+  set best ""
+  foreach entry $nets {
+    foreach iterm [[lindex $entry 0] getITerms] {
+      lassign [lrange [$iterm getAvgXY] 1 2] pin_x pin_y
+      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+      if {$best == "" || $distance < [lindex $best 0]} {
+        set best [list $distance {*}$entry]
+      }
+    }
+  }
+  return $best
+}
+
+rename clock_tree_synthesis stock_clock_tree_synthesis
+
+proc clock_tree_synthesis {args} {
+  stock_clock_tree_synthesis {*}$args
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set count 0
+  foreach {iterm root} $::macro_clock_pins {
+    set macro [$iterm getInst]
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    set nets [tree_nets $root]
+    set leaves [lsearch -all -inline -exact -integer -index 2 $nets 1]
+    if {[llength $leaves] == 0} {
+      utl::error FLW 960 "No leaf of the $root tree for [$macro getName]."
+    }
+    set leaf_depth [lindex [nearest $leaves $x $y] 2]
+    set depth [expr {max(0, $leaf_depth - $::macro_clock_levels)}]
+    lassign [nearest [lsearch -all -inline -exact -integer -index 1 $nets $depth] $x $y] distance feed
+
+    # buffer just outside the macro's pin edge
+    set buffer [odb::dbInst_create $block $master macro_clock_buffer_$count]
+    set net [odb::dbNet_create $block macro_clock_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    set box [$macro getBBox]
+    if {$x - [$box xMin] < [$box xMax] - $x} {
+      set buffer_x [expr {[$box xMin] - 3000 - [$master getWidth]}]
+    } else {
+      set buffer_x [expr {[$box xMax] + 3000}]
+    }
+    $buffer setLocation $buffer_x [expr {$y - $y % 270}]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 961 "[$macro getName] clocked through [$buffer getName] from [$feed getName]\
+      at depth $depth of $leaf_depth, [format %.1f [expr {$distance / 1000.0}]] um away"
+    incr count
+  }
+}

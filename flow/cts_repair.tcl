@@ -1,0 +1,11 @@
+# constraints on the built tree
+# The port budgets count from the registers' mean clock arrival, which only
+# exists once the tree is built, so the constraints are read again here.
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/flow.sdc
+estimate_parasitics -placement
+
+# setup and hold repair at both corners
+repair_timing_helper
+detailed_placement
+check_placement -verbose
