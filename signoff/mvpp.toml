@@ -78,38 +78,38 @@ reason = "scan flip-flops are swapped in and the chains stitched after synthesis
 
 # Feed points on M9 under each bump: three points along the bump's own strap,
 # 6 um apart, within the pad. Bumps stand on a 45 um grid whose centre site is
-# the fence centre (198.153, 156.195). VDD and VSS alternate, and the three sites
+# the fence centre (200.691, 160.110). VDD and VSS alternate, and the three sites
 # over the fence carry VDD_SW. The points follow the outline and grid of the
 # floorplan and pdn scripts, so they move with them.
 [power]
 sources.VDD = [
-  ["M9", 20.553, 60.195], ["M9", 20.553, 66.195], ["M9", 20.553, 72.195],
-  ["M9", 20.553, 150.195], ["M9", 20.553, 156.195], ["M9", 20.553, 162.195],
-  ["M9", 65.553, 15.195], ["M9", 65.553, 21.195], ["M9", 65.553, 27.195],
-  ["M9", 65.553, 105.195], ["M9", 65.553, 111.195], ["M9", 65.553, 117.195],
-  ["M9", 65.553, 195.195], ["M9", 65.553, 201.195], ["M9", 65.553, 207.195],
-  ["M9", 110.553, 60.195], ["M9", 110.553, 66.195], ["M9", 110.553, 72.195],
-  ["M9", 110.553, 150.195], ["M9", 110.553, 156.195], ["M9", 110.553, 162.195],
-  ["M9", 155.553, 15.195], ["M9", 155.553, 21.195], ["M9", 155.553, 27.195],
-  ["M9", 155.553, 105.195], ["M9", 155.553, 111.195], ["M9", 155.553, 117.195],
-  ["M9", 155.553, 195.195], ["M9", 155.553, 201.195], ["M9", 155.553, 207.195],
-  ["M9", 200.553, 60.195], ["M9", 200.553, 66.195], ["M9", 200.553, 72.195],
+  ["M9", 23.091, 64.110], ["M9", 23.091, 70.110], ["M9", 23.091, 76.110],
+  ["M9", 23.091, 154.110], ["M9", 23.091, 160.110], ["M9", 23.091, 166.110],
+  ["M9", 68.091, 19.110], ["M9", 68.091, 25.110], ["M9", 68.091, 31.110],
+  ["M9", 68.091, 109.110], ["M9", 68.091, 115.110], ["M9", 68.091, 121.110],
+  ["M9", 68.091, 199.110], ["M9", 68.091, 205.110], ["M9", 68.091, 211.110],
+  ["M9", 113.091, 64.110], ["M9", 113.091, 70.110], ["M9", 113.091, 76.110],
+  ["M9", 113.091, 154.110], ["M9", 113.091, 160.110], ["M9", 113.091, 166.110],
+  ["M9", 158.091, 19.110], ["M9", 158.091, 25.110], ["M9", 158.091, 31.110],
+  ["M9", 158.091, 109.110], ["M9", 158.091, 115.110], ["M9", 158.091, 121.110],
+  ["M9", 158.091, 199.110], ["M9", 158.091, 205.110], ["M9", 158.091, 211.110],
+  ["M9", 203.091, 64.110], ["M9", 203.091, 70.110], ["M9", 203.091, 76.110],
 ]
 sources.VDD_SW = [
-  ["M9", 200.553, 105.195], ["M9", 200.553, 111.195], ["M9", 200.553, 117.195],
-  ["M9", 200.553, 150.195], ["M9", 200.553, 156.195], ["M9", 200.553, 162.195],
-  ["M9", 200.553, 195.195], ["M9", 200.553, 201.195], ["M9", 200.553, 207.195],
+  ["M9", 203.091, 109.110], ["M9", 203.091, 115.110], ["M9", 203.091, 121.110],
+  ["M9", 203.091, 154.110], ["M9", 203.091, 160.110], ["M9", 203.091, 166.110],
+  ["M9", 203.091, 199.110], ["M9", 203.091, 205.110], ["M9", 203.091, 211.110],
 ]
 sources.VSS = [
-  ["M9", 15.753, 15.195], ["M9", 15.753, 21.195], ["M9", 15.753, 27.195],
-  ["M9", 15.753, 105.195], ["M9", 15.753, 111.195], ["M9", 15.753, 117.195],
-  ["M9", 15.753, 195.195], ["M9", 15.753, 201.195], ["M9", 15.753, 207.195],
-  ["M9", 60.753, 60.195], ["M9", 60.753, 66.195], ["M9", 60.753, 72.195],
-  ["M9", 60.753, 150.195], ["M9", 60.753, 156.195], ["M9", 60.753, 162.195],
-  ["M9", 105.753, 15.195], ["M9", 105.753, 21.195], ["M9", 105.753, 27.195],
-  ["M9", 105.753, 105.195], ["M9", 105.753, 111.195], ["M9", 105.753, 117.195],
-  ["M9", 105.753, 195.195], ["M9", 105.753, 201.195], ["M9", 105.753, 207.195],
-  ["M9", 150.753, 60.195], ["M9", 150.753, 66.195], ["M9", 150.753, 72.195],
-  ["M9", 150.753, 150.195], ["M9", 150.753, 156.195], ["M9", 150.753, 162.195],
-  ["M9", 195.753, 15.195], ["M9", 195.753, 21.195], ["M9", 195.753, 27.195],
+  ["M9", 18.291, 19.110], ["M9", 18.291, 25.110], ["M9", 18.291, 31.110],
+  ["M9", 18.291, 109.110], ["M9", 18.291, 115.110], ["M9", 18.291, 121.110],
+  ["M9", 18.291, 199.110], ["M9", 18.291, 205.110], ["M9", 18.291, 211.110],
+  ["M9", 63.291, 64.110], ["M9", 63.291, 70.110], ["M9", 63.291, 76.110],
+  ["M9", 63.291, 154.110], ["M9", 63.291, 160.110], ["M9", 63.291, 166.110],
+  ["M9", 108.291, 19.110], ["M9", 108.291, 25.110], ["M9", 108.291, 31.110],
+  ["M9", 108.291, 109.110], ["M9", 108.291, 115.110], ["M9", 108.291, 121.110],
+  ["M9", 108.291, 199.110], ["M9", 108.291, 205.110], ["M9", 108.291, 211.110],
+  ["M9", 153.291, 64.110], ["M9", 153.291, 70.110], ["M9", 153.291, 76.110],
+  ["M9", 153.291, 154.110], ["M9", 153.291, 160.110], ["M9", 153.291, 166.110],
+  ["M9", 198.291, 19.110], ["M9", 198.291, 25.110], ["M9", 198.291, 31.110],
 ]
