@@ -573,6 +573,26 @@ The core is 224.532 x 224.100 um (4,158 sites by 830 rows) inside a die of
 the macros. The fence's south edge lies on a ground rail, which the region
 shares with the row below it.
 
+Clock tree
+==========
+
+``vclk`` is built as one tree of BUFx12 (LVT) buffers, with the wires sized
+for M5 (19 ohm/um) rather than the platform's default of 51 ohm/um. Below each
+clock gate the tree builder builds a subtree and balances its latency against
+the ungated registers. The region's subtree lies inside the fence and its
+buffers are on VDD_SW, because every cell that the flow adds between region
+cells joins the region. Tree buffers that serve always-on registers are kept
+outside the fence.
+
+The SRAMs are clocked ahead of their registers. Each SRAM input is driven
+straight from a register, and the SRAM views ask for 50 ps of hold, so an SRAM
+clocked with its registers needs four or five hold buffers on each of about
+2,500 inputs. Each SRAM instead has a BUFx12 of its own beside its pin edge,
+fed from the register tree three levels above the leaves, which clocks it
+about two buffer levels early. The read paths gain that time and the write
+paths have it to spare. ``pm_clk`` drives its eight registers through a short
+tree of its own.
+
 Power grid
 ==========
 
