@@ -448,3 +448,178 @@ Not checked here: scan capture, the order of the flops within a chain, and the
 reset check on a gate-level netlist. The placed netlist simulates at about 16
 cycles per second in Icarus, so the two reset scenarios would take over ten
 minutes there.
+
+Layout checks
+-------------
+
+Three OpenROAD scripts hold a layout database to the targets of the
+specification that the sign-off command does not measure: utilization by
+zone, the share of SLVT cells, and the clock arrival at the SRAMs. Each script
+reads ``$FLOW_RESULTS/$LAYOUT.odb`` (``LAYOUT`` is ``6_final`` unless set),
+or the file that ``CHECK_DB`` names, prints one line per item, and exits
+non-zero on any miss. The clock-tree script reads the flow's libraries for
+both corners, so it runs under the flow's ``run`` target.
+
+.. code-block:: text
+
+   export FLOW_RESULTS=$PWD/build/flow/results/asap7/mvpp/main LAYOUT=6_final
+   openroad -no_init -no_splash -exit scripts/check_utilization.tcl   # under a minute
+   openroad -no_init -no_splash -exit scripts/check_vt_share.tcl      # under a minute
+   make -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/config.mk WORK_HOME=$PWD/build/flow \
+     run RUN_SCRIPT=$PWD/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree
+   tests/bad_layouts.sh build/flow/results/asap7/mvpp/main 6_final   # about 15 minutes
+
+The clock-tree script takes about 2.5 minutes on two threads. The figures
+below come from the placed database of run 10 and the clock-tree database of
+run 12, which is the tree built on run 10. Neither is routed.
+
+Utilization
+-----------
+
+``scripts/check_utilization.tcl`` takes utilization as the area of standard
+cells other than fill and decap over the core area less the macros'
+footprints. Taps and tie cells count. The zones are the placement check's,
+and both scripts take them from ``scripts/floorplan_zones.tcl``. The west and
+middle zones meet halfway across the gap between the input-row and
+median-row pairs, and the east column is split at the fence's south edge. A
+cell counts in the zone that holds its centre. Every zone must stay at or
+below 65%, and every cell must be placed inside a zone. The whole core is
+reported against the plan's 53% and is not judged, because that figure sets
+the outline.
+
+=============  ===============  ================  ================
+area           free of macros   run 10, placed    run 12, tree
+=============  ===============  ================  ================
+whole core     23,760 um2       48.6%             52.1%
+west           8,158 um2        50.6%             54.7%
+middle         8,162 um2        49.1%             53.2%
+east, south    4,774 um2        52.5%             55.4%
+region         2,666 um2        33.8%             35.0%
+=============  ===============  ================  ================
+
+Run 12 holds 12,383 um2 of cells, 839 um2 more than run 10, of which 437 um2
+are clock buffers and 394 um2 hold buffers.
+
+Threshold voltages
+------------------
+
+``scripts/check_vt_share.tcl`` sorts standard cells by the flavor in their
+names (``_L``, ``_R``, ``_SL``) and fails when SLVT cells are more than 25% of
+them, or when a cell has none of the three. Fill, decap and taps carry no
+logic and are all RVT, so they are left out rather than let them dilute the
+share. The script prints the area by flavor as well.
+
+=======  ===================  ===================
+flavor   run 10, placed       run 12, tree
+=======  ===================  ===================
+LVT      27,443 (36.2%)       29,406 (35.1%)
+RVT      48,396 (63.8%)       54,374 (64.9%)
+SLVT     0                    0
+=======  ===================  ===================
+
+The flow leaves SLVT out of synthesis and repair, so no run has any yet.
+
+Clock tree
+----------
+
+``scripts/check_clock_tree.tcl`` reads the flow's constraints
+(``flow/flow.sdc``) with ``clock_tree_built`` set and propagates both clocks.
+Parasitics come from SPEF files when ``SPEF_SLOW`` and ``SPEF_FAST`` name
+them, and are otherwise estimated from placement with clock wires on M5, as
+the tree step estimates them. The script prints which.
+
+From each clock port the script follows the clock through buffers, inverters
+and clock gates. It fails when a net of the tree drives more than 64 sinks,
+when a register clock pin has no buffer or inverter between it and the port,
+or when a register that the timer puts on the clock cannot be traced from the
+port. A leaf of a built tree drives a cluster of a few tens of sinks, while a
+clock without a tree drives thousands.
+
+The latency at a clock pin is taken midway between its early and late
+arrival, so the 5% derate drops out. The script prints the least, mean and
+greatest latency and their spread for the registers and for the 14 SRAM clock
+pins at each corner. The sign-off command judges skew and latency over the
+registers only, so these figures are reported and not judged here. Each SRAM
+clock pin must lie within 30 ps of the registers' mean at both corners. This
+is the bound that the sign-off command puts on the registers of port paths on
+ASAP7 (5% of the period or 30 ps), applied to the SRAMs and taken as the
+smaller of the two (30 ps against 42.1 ps for ``vclk``).
+
+=======  ======  ================  ========  ========  ========  ========
+clock    corner  sinks             least     mean      greatest  spread
+=======  ======  ================  ========  ========  ========  ========
+vclk     slow    13,295 registers  406.1 ps  446.6 ps  486.1 ps  80.0 ps
+vclk     slow    14 SRAMs          390.6 ps  407.8 ps  420.8 ps  30.2 ps
+vclk     fast    13,295 registers  230.4 ps  253.2 ps  284.9 ps  54.4 ps
+vclk     fast    14 SRAMs          218.7 ps  231.8 ps  243.3 ps  24.7 ps
+pm_clk   slow    8 registers       57.1 ps   57.1 ps   57.1 ps   0.1 ps
+pm_clk   fast    8 registers       32.7 ps   32.7 ps   32.7 ps   0.1 ps
+=======  ======  ================  ========  ========  ========  ========
+
+Run 12 (estimated parasitics) passes the structure items, with at most 21
+sinks on one net, and fails the SRAM bound. Every SRAM clock pin arrives ahead
+of the registers' mean, by 25.9 to 56.0 ps at the slow corner and by 9.9 to
+34.5 ps at the fast corner, and 12 of the 14 lie beyond 30 ps. The
+forward-field pairs are earliest (``u_ib_fwd`` -56.0 ps and ``u_ml_fwd``
+-50.4 ps at the slow corner). The SRAMs are fed three buffer levels above the
+leaves of the registers' tree, so they miss the delay of the levels below.
+
+.. code-block:: text
+
+   PASS macro vclk         u_consistency/g_coarse[0].u_ram/u_macro/clk: slow -25.9 ps, fast -9.9 ps from the registers' mean (bound 30.0 ps)
+   FAIL macro vclk         u_ib_fwd/u_ram0/u_macro/clk: slow -56.0 ps, fast -34.5 ps from the registers' mean (bound 30.0 ps)
+   FAIL macro vclk         u_ml_fwd/u_ram0/u_macro/clk: slow -50.4 ps, fast -31.7 ps from the registers' mean (bound 30.0 ps)
+   clock tree check failed: 12 targets missed
+
+Bad layouts
+-----------
+
+``tests/bad_layouts.sh`` runs each script on the unchanged database and on
+copies that the scripts in ``tests/cases/`` break, and fails unless every copy
+is rejected with the expected line. The copies are written under the output
+folder and never committed. Each case was run on run 12's database.
+
+=================  ==================================================  ====================================
+case               copy                                                expected line
+=================  ==================================================  ====================================
+zone_overfill      cells of the middle zone moved into the fence       ``FAIL zone region``
+                   until it holds 75% (``zone_overfill.tcl``)
+slvt_swap          every third cell given its SLVT twin                ``FAIL SLVT is``
+                   (``slvt_swap.tcl``)
+clock_placed       the placed database of run 10, before the tree      ``FAIL tree vclk``
+clock_tree_cut     the buffers between the ``vclk`` port and the       ``FAIL tree vclk``
+                   first clock gates or registers removed
+                   (``clock_tree_cut.tcl``)
+sram_clock_root    the clock pin of the first SRAM that meets its      ``FAIL macro vclk`` with that SRAM
+                   bound on the unchanged database moved to the
+                   port's net (``sram_clock_root.tcl``)
+=================  ==================================================  ====================================
+
+Every case was rejected:
+
+.. code-block:: text
+
+   bad_layouts: zone_overfill: rejected as expected
+       zone_overfill: 9400 cells moved from the middle zone into the fence
+       FAIL zone region      75.0% (2000 of 2666 um2, x 174.7-226.7 y 94.0-226.3)
+   bad_layouts: slvt_swap: rejected as expected
+       slvt_swap: 27926 of 83780 cells given their SLVT twin
+       FAIL SLVT is 33.3% of cells, above 25%
+   bad_layouts: clock_placed: rejected as expected
+       FAIL tree vclk          13295 register clock pins, 13295 without a buffer above them, 0 not traced from vclk, widest net vclk with 5780 sinks (limit 64), 0 other loads
+   bad_layouts: clock_tree_cut: rejected as expected
+       clock_tree_cut: 658 buffers removed, 6172 pins moved to vclk
+       FAIL tree vclk          13295 register clock pins, 5739 without a buffer above them, 0 not traced from vclk, widest net vclk with 6172 sinks (limit 64), 0 other loads
+   bad_layouts: sram_clock_root: rejected as expected
+       sram_clock_root: u_consistency/g_coarse\[0\].u_ram/u_macro clk moved from macro_clock_0 to vclk
+       FAIL macro vclk         u_consistency/g_coarse[0].u_ram/u_macro/clk: slow -140.3 ps, fast +18.9 ps from the registers' mean (bound 30.0 ps)
+
+The clock buffers that remain below the clock gates keep 7,556 registers
+behind a buffer in ``clock_tree_cut``. In ``sram_clock_root`` the port's net
+also carries the wire to the moved SRAM, so every register arrives about
+280 ps later than on run 12. The script itself exits non-zero on run 12,
+because the unchanged database misses the SRAM bound. For the same reason
+the ``sram_clock_root`` case is judged by the line of the moved SRAM alone.
+
+Not checked here: the clock figures with extracted parasitics, and any
+routed database, because none existed when the checks were run.

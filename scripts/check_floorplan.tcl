@@ -45,73 +45,18 @@ while {[gets $file line] >= 0} {
 close $file
 
 # cells and macros
-set macros {}
-set cells {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] == "BLOCK"} {
-    lappend macros $inst
-  } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]} {
-    lappend cells $inst
-  }
-}
-
-proc overlap {box xlo ylo xhi yhi} {
-  set w [expr {min([$box xMax], $xhi) - max([$box xMin], $xlo)}]
-  set h [expr {min([$box yMax], $yhi) - max([$box yMin], $ylo)}]
-  return [expr {$w > 0 && $h > 0 ? double($w) * $h : 0.0}]
-}
+source [file join [file dirname [info script]] floorplan_zones.tcl]
+lassign [utilization_instances $block] macros cells
 
 # zones
-# West and middle split at the middle of the gap between the input-row and
-# median-row pairs. The east column is split by the fence.
 set region [$block findRegion switched_region]
 if {$region == "NULL"} {
   verdict 0 fence "region switched_region missing"
   exit 1
 }
 set fence [lindex [$region getBoundaries] 0]
-set ib_east [$core xMin]
-set ml_west [$core xMax]
-foreach inst $macros {
-  set box [$inst getBBox]
-  if {[string match "u_ib_*" [$inst getName]]} {
-    set ib_east [expr {max($ib_east, [$box xMax])}]
-  } elseif {[string match "u_ml_*" [$inst getName]]} {
-    set ml_west [expr {min($ml_west, [$box xMin])}]
-  }
-}
-set split [expr {($ib_east + $ml_west) / 2}]
-set zones [list \
-  west [list [$core xMin] [$core yMin] $split [$core yMax]] \
-  middle [list $split [$core yMin] [$fence xMin] [$core yMax]] \
-  east_south [list [$fence xMin] [$core yMin] [$core xMax] [$fence yMin]] \
-  region [list [$fence xMin] [$fence yMin] [$fence xMax] [$fence yMax]]]
-
-set total_cells 0.0
-set unplaced 0
-set zone_cells [dict create]
-foreach {zone box_zone} $zones {
-  dict set zone_cells $zone 0.0
-}
-foreach inst $cells {
-  if {![$inst isPlaced]} {
-    incr unplaced
-    continue
-  }
-  set box [$inst getBBox]
-  set area [expr {double([$box getDX]) * [$box getDY]}]
-  set total_cells [expr {$total_cells + $area}]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  foreach {zone box_zone} $zones {
-    lassign $box_zone xlo ylo xhi yhi
-    if {$x >= $xlo && $x < $xhi && $y >= $ylo && $y < $yhi} {
-      dict set zone_cells $zone [expr {[dict get $zone_cells $zone] + $area}]
-      break
-    }
-  }
-}
+set zones [floorplan_zones $block $macros $fence]
+lassign [cell_area_by_zone $cells $zones] total_cells zone_cells unplaced
 verdict [expr {$unplaced == 0}] placed "$unplaced standard cells unplaced"
 
 set macro_area 0.0
@@ -130,10 +75,7 @@ verdict [expr {$aspect > 0.9 && $aspect < 1.1}] outline [format "aspect %.3f" $a
 
 foreach {zone box_zone} $zones {
   lassign $box_zone xlo ylo xhi yhi
-  set free [expr {double($xhi - $xlo) * ($yhi - $ylo)}]
-  foreach inst $macros {
-    set free [expr {$free - [overlap [$inst getBBox] $xlo $ylo $xhi $yhi]}]
-  }
+  set free [zone_free_area $box_zone $macros]
   set used [dict get $zone_cells $zone]
   set local [expr {100.0 * $used / $free}]
   verdict [expr {$local <= $zone_limit}] "zone $zone" \
