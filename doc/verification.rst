@@ -532,8 +532,10 @@ From each clock port the script follows the clock through buffers, inverters
 and clock gates. It fails when a net of the tree drives more than 64 sinks,
 when a register clock pin has no buffer or inverter between it and the port,
 or when a register that the timer puts on the clock cannot be traced from the
-port. A leaf of a built tree drives a cluster of a few tens of sinks, while a
-clock without a tree drives thousands.
+port. It also fails when a register clock pin lacks a propagated arrival at
+either corner, or an SRAM clock pin is reached by no clock. A leaf of a built
+tree drives a cluster of a few tens of sinks, while a clock without a tree
+drives thousands.
 
 The latency at a clock pin is taken midway between its early and late
 arrival, so the 5% derate drops out. The script prints the least, mean and
