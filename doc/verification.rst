@@ -625,3 +625,168 @@ the ``sram_clock_root`` case is judged by the line of the moved SRAM alone.
 
 Not checked here: the clock figures with extracted parasitics, and any
 routed database, because none existed when the checks were run.
+
+Power-cycle proof
+=================
+
+``scripts/power_cycle.py`` simulates a netlist of ``mvpp`` with four-state
+values in Icarus Verilog, cuts ``VDD_SW`` in the middle of a stream and
+restores it, and checks that nothing unknown passes the clamps and that every
+output is the model's. It reads a database (``3_place.odb`` of the main flow
+by default, ``6_final.odb`` once the flow routes), writes its netlist with
+OpenROAD, and takes the switched region from the database's group
+``switched_cells``. The group holds every instance under ``u_consistency`` and
+the buffers that the flow added inside the fence. The script fails if an
+instance under ``u_consistency`` is missing from the group. A netlist can be
+given instead, together with the list of its region instances.
+
+.. code-block:: text
+
+   python3 scripts/power_cycle.py --database build/flow/results/asap7/mvpp/main/6_final.odb   # about 16 minutes
+   tests/power_cycle_bad_input.sh     # with a clamp held open, about 30 minutes
+
+Region boundary
+---------------
+
+Every net that a region cell drives and that any other cell or a port reads
+must end at a cell of ``u_clamp``. The script lists these crossings before the
+simulation and fails on any other reader, because a VDD cell fed straight from
+the region would float while the region is off. The placed database has three
+crossings, the two class bits and the region's scan output.
+
+Reference run
+-------------
+
+The testbench's model does not build in Icarus, so the stimulus and the
+expected outputs come from a reference run. ``scripts/power_cycle_reference.sv``
+extends the testbench's class ``mvpp_bench`` with the sequence below, and
+Verilator runs it against the RTL with the testbench's checks in force. The
+run must end with ``BENCH PASS``. It records the design's inputs at the times
+they change, the model's word or its absence in every ``vclk`` cycle, the
+acknowledges that the bench expects at every falling edge of ``pm_clk``, and
+the two supply events. The netlist run replays the record at the same
+picosecond times, with clocks of the same edges.
+
+=======  ==========  ==============  ================================================================
+frame    row length  rows per field  supply
+=======  ==========  ==============  ================================================================
+0        64          32              on until ``pm_iso`` and then ``pm_sw_rst_n`` are requested at
+                                     the start of forward row 10, off from the cycle after
+                                     ``pm_sw_rst_ack`` falls
+1        48          32              off, restored at the start of forward row 4. ``pm_sw_rst_n``
+                                     rises at the next row start, ``pm_iso`` falls once
+                                     ``pm_sw_rst_ack`` is high
+2        64          24              on
+=======  ==========  ==============  ================================================================
+
+Rows of the two fields come in random order at the minimum gap or a few cycles
+more, and settings change before one row in ten. Every block of a row carries
+the same vector and cost, and each row draws new ones. Idle cycles carry zero
+data. Changing arithmetic in every cycle makes the netlist run about four
+times slower, and the classes still vary from row to row.
+
+Switched region
+---------------
+
+The script renames every region instance to a wrapper around the kit's own
+cell model. LVT and SLVT cells use the RVT model of the same cell, as in the
+scan shift check. While ``VDD_SW`` is off, every wrapper output is X. A
+flip-flop or clock gate stays X after power-up until its clock loads it again,
+and every word of the six coarse-row macros is set to X when the supply goes
+off and again when it returns. The clamps, the power-manager interface and the rest
+of the block stay on VDD. Every flip-flop's output follows its clock edge by
+1 ps, so that a register behind more clock buffers or a clock gate never takes
+the value launched at the same edge in the zero-delay simulation. The cut is
+checked against the netlist's own acknowledges, which must read 1 and 0.
+
+Checks
+------
+
+=========================  ==============================================  ================================================
+signal                     sampled                                         check
+=========================  ==============================================  ================================================
+``out_valid``,             every falling edge of ``vclk`` from the 60th    known, ``out_valid`` high exactly where the
+``out_error``              cycle of the ``rst_n`` reset                    model has a word due, ``out_error`` low
+``out_data``               falling edges with ``out_valid`` high           every bit known and equal to the model's word,
+                                                                           with the class relaxed as in the testbench
+``pm_iso_ack``,            every falling edge of ``pm_clk`` once both      known, and equal to the bench's expectation
+``pm_sw_rst_ack``          resets are released                             where that is not "either"
+clamp outputs              every change, from the cut until                known
+                           ``pm_sw_rst_ack`` rises again
+=========================  ==============================================  ================================================
+
+``scan_out`` carries chain contents in functional mode and is not checked.
+Its bit 6 leaves the region through a clamp, so it is covered as a clamp
+output while the region is off. From the rise of ``pm_sw_rst_ack`` on, the
+power manager may lower ``pm_iso``, and the clamps then pass the region's own
+values.
+
+Results
+-------
+
+The first runs were made on the placed database of run 10 and on the
+clock-tree database of run 12 (RTL 77aab9b), not on a final netlist, which did
+not exist yet. The final netlist is run with the same command. Both runs gave
+the same figures. The region holds 5,611 instances in the placed database and
+5,796 with the clock tree.
+
+==============  =======  ===========  ==========  ===============================
+phase           outputs  output rows  mismatches  forward classes 0 / 1 / 2 / 3
+==============  =======  ===========  ==========  ===============================
+before the cut  2,015    32           265         210 / 51 / 114 / 0
+VDD_SW off      2,817    48           0           1,472 / 0 / 0 / 0
+after power-up  5,408    96           0           982 / 1,531 / 46 / 449
+==============  =======  ===========  ==========  ===============================
+
+The run lasts 12,044 cycles, 3,227 of them with ``VDD_SW`` off, and checks
+11,985 egress samples and 501 acknowledge samples. The reference run builds in
+about 45 s on three cores. The netlist compiles in 26 s and simulates in 14.5
+minutes on one core, about 14 cycles per second.
+
+The check fails. No clamp output and no control output was ever unknown, and
+every output while the region was off and after it returned matched the
+model. The 265 mismatches all fall in the first field after ``rst_n``, before
+any cut, where every register and macro word starts unknown as after a
+power-up. Class bit 1 of forward outputs is unknown there:
+
+.. code-block:: text
+
+   unknown out_data at 1284892 ps: 100000001x1000101011111110101011100011110
+   mismatch 1284892 ps: expected dir 1 row 1 first 0 class 1 cost 21 y -22 x -226, actual dir 1 row 1 first 0 class X cost 21 y -22 x -226
+   power_cycle: FAIL 265 mismatches against the model; 265 unknown output words and 0 unknown control samples
+
+The unknown bits first appear in the fill accumulators ``sum_x`` and
+``sum_y`` of ``u_consistency`` at their first load in the field, although the
+smoothed vector is known in that cycle, and the first word written to a
+coarse-row macro already carries them. The RTL, written as a netlist by the
+reset check's Yosys script and simulated with the same record and its unknown
+start but without the switch-off, writes known words and matches the model in
+every phase. The accumulators have no reset, and in the synthesized netlist
+their own output feeds back into the gates that load, restart and add, so an
+unknown old value can outlive the restart that discards it in the RTL. A draw with lower costs also showed 40 unknown classes
+after power-up, so the fault is not confined to the first field.
+
+``tests/power_cycle_bad_input.sh`` runs the check on two copies of the
+netlist that ``tests/power_cycle_clamp_open.py`` writes. In the first, the
+open input of the clamp on class bit 0 (``u_clamp/u_class0_and``) is tied to
+1, and the simulation fails from the cycle of the cut:
+
+.. code-block:: text
+
+   VDD_SW off      2817     48        2816                    0 / 0 / 0 / 0
+     clamp outputs 00x first unknown at 2274242 ps
+   power_cycle: FAIL 3129 mismatches against the model; 3083 unknown output words and 0 unknown control samples; clamp outputs unknown in 3227 cycles
+
+In the second, the egress register of class bit 0 reads the region's net
+instead of the clamp's output, and the boundary check fails before the
+simulation:
+
+.. code-block:: text
+
+   power_cycle: FAIL 1 region nets reach VDD without a clamp: region_class[0] -> u_egress/out_data[30]$_DFF_P_.D
+
+Not checked here: the final netlist, supply ramps (the switch is
+instantaneous), ``rst_n`` or ``pm_rst_n`` while ``VDD_SW`` is off, the scan
+modes, and timing, since the simulation has no delays. The power manager's
+steps in the record follow the acknowledges of the RTL, and the netlist's
+acknowledges are only compared with the bench's expectation.
