@@ -11,8 +11,11 @@ SIGNOFF_CORES = -j $(FLOW_THREADS)
 TEST_CPUS ?= $(FLOW_CPUS)
 TEST_THREADS ?= $(FLOW_THREADS)
 PLACED = $(FLOW_RESULTS)/3_place.odb
+FINAL = $(FLOW_RESULTS)/6_final.odb
+SIGNOFF_FINAL = $(SIGNOFF_WORK)/mvpp-final
 
-.PHONY: test validate ci ci-flow early placed signoff reset-xcheck scan-shift own-checks-bad-inputs
+.PHONY: test validate ci ci-flow early placed signoff own-checks reset-xcheck scan-shift own-checks-bad-inputs \
+        own-checks-bad-layouts
 
 test: validate
 	taskset -c $(TEST_CPUS) signoff run $(CONFIG) -j $(TEST_THREADS) --only $(TEST_CHECKS) --out $(SIGNOFF_WORK)/test
@@ -46,10 +49,34 @@ placed: flow-place
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_CORES) --only placement,macros,grid \
 	  -D results=$(FLOW_RESULTS) -D stage=placed -D layout=3_place --out $(SIGNOFF_WORK)/placed
 
-# The flow has no stage after placement yet, so there is no routed database,
-# final netlist or GDS to judge. The target stops here instead of running a
-# sign-off that could only fail on missing files.
-signoff:
-	@echo "make signoff: the flow stops after placement, with no routed database, final netlist or GDS" >&2
-	@echo "make signoff: the sign-off run and the scan shift, four-state reset and power-cycle simulations were not started" >&2
-	@exit 1
+# every stage to GDS, the whole sign-off, then the project's own checks
+# Each part runs even when an earlier one failed, and the target fails if any did.
+signoff: flow-final
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_CORES) --out $(SIGNOFF_FINAL) || status=1; \
+	$(MAKE) own-checks reset-xcheck || status=1; \
+	exit $$status
+
+# The clock-tree check reads the sign-off run's parasitics when they exist,
+# and estimates them from placement otherwise.
+own-checks: flow-final
+	status=0; \
+	for check in check_utilization check_vt_share; do \
+	  FLOW_RESULTS=$(FLOW_RESULTS) LAYOUT=6_final taskset -c $(FLOW_CPUS) \
+	    openroad -no_init -no_splash -exit scripts/$$check.tcl || status=1; \
+	done; \
+	CHECK_DB=$(FINAL) FLOW_RESULTS=$(FLOW_RESULTS) taskset -c $(FLOW_CPUS) \
+	  openroad -no_init -no_splash -exit scripts/check_region_supply.tcl || status=1; \
+	spef=$(SIGNOFF_FINAL)/parasitics; \
+	if [ -f $$spef/slow.spef ] && [ -f $$spef/fast.spef ]; then \
+	  export SPEF_SLOW=$(CURDIR)/$$spef/slow.spef SPEF_FAST=$(CURDIR)/$$spef/fast.spef; \
+	fi; \
+	FLOW_RESULTS=$(FLOW_RESULTS) LAYOUT=6_final $(FLOW_MAKE) run \
+	  RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree || status=1; \
+	taskset -c $(FLOW_CPUS) python3 scripts/scan_shift.py --results $(FLOW_RESULTS) --database $(FINAL) \
+	  --out build/own_checks/scan_final || status=1; \
+	exit $$status
+
+# the layout checks on their generated bad databases, where each must fail
+own-checks-bad-layouts: flow-final
+	FLOW_CPUS=$(FLOW_CPUS) FLOW_THREADS=$(FLOW_THREADS) tests/bad_layouts.sh $(FLOW_RESULTS) 6_final

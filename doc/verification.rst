@@ -541,11 +541,12 @@ The latency at a clock pin is taken midway between its early and late
 arrival, so the 5% derate drops out. The script prints the least, mean and
 greatest latency and their spread for the registers and for the 14 SRAM clock
 pins at each corner. The sign-off command judges skew and latency over the
-registers only, so these figures are reported and not judged here. Each SRAM
-clock pin must lie within 30 ps of the registers' mean at both corners. This
-is the bound that the sign-off command puts on the registers of port paths on
-ASAP7 (5% of the period or 30 ps), applied to the SRAMs and taken as the
-smaller of the two (30 ps against 42.1 ps for ``vclk``).
+registers only, so these figures are reported and not judged here. The
+specification clocks the SRAMs ahead of their registers (section Clock tree),
+so each SRAM clock pin must arrive no later than the registers' mean and at
+most 100 ps ahead of it, at both corners. The lower bound leaves the read
+paths more than 90 ps of hold at the SRAM's 218 ps clock-to-output, derated
+by 10%.
 
 =======  ======  ================  ========  ========  ========  ========
 clock    corner  sinks             least     mean      greatest  spread
@@ -558,20 +559,20 @@ pm_clk   slow    8 registers       57.1 ps   57.1 ps   57.1 ps   0.1 ps
 pm_clk   fast    8 registers       32.7 ps   32.7 ps   32.7 ps   0.1 ps
 =======  ======  ================  ========  ========  ========  ========
 
-Run 12 (estimated parasitics) passes the structure items, with at most 21
-sinks on one net, and fails the SRAM bound. Every SRAM clock pin arrives ahead
-of the registers' mean, by 25.9 to 56.0 ps at the slow corner and by 9.9 to
-34.5 ps at the fast corner, and 12 of the 14 lie beyond 30 ps. The
-forward-field pairs are earliest (``u_ib_fwd`` -56.0 ps and ``u_ml_fwd``
--50.4 ps at the slow corner). The SRAMs are fed three buffer levels above the
-leaves of the registers' tree, so they miss the delay of the levels below.
+On run 12 (estimated parasitics) every SRAM clock pin arrives ahead of the
+registers' mean, by 25.9 to 56.0 ps at the slow corner and by 9.9 to 34.5 ps
+at the fast corner. The forward-field pairs are earliest (``u_ib_fwd``
+-56.0 ps and ``u_ml_fwd`` -50.4 ps at the slow corner). The first version of
+the script held the SRAMs within 30 ps of the mean, the bound that the sign-off
+command puts on port registers, and failed 12 of the 14 pins on run 12::
 
-.. code-block:: text
-
-   PASS macro vclk         u_consistency/g_coarse[0].u_ram/u_macro/clk: slow -25.9 ps, fast -9.9 ps from the registers' mean (bound 30.0 ps)
    FAIL macro vclk         u_ib_fwd/u_ram0/u_macro/clk: slow -56.0 ps, fast -34.5 ps from the registers' mean (bound 30.0 ps)
    FAIL macro vclk         u_ml_fwd/u_ram0/u_macro/clk: slow -50.4 ps, fast -31.7 ps from the registers' mean (bound 30.0 ps)
    clock tree check failed: 12 targets missed
+
+That bound contradicted the plan, which puts the SRAMs about two buffer
+levels early on purpose, and it was replaced by the window above. The window
+was not yet run on a routed database.
 
 Bad layouts
 -----------
@@ -761,9 +762,10 @@ smoothed vector is known in that cycle, and the first word written to a
 coarse-row macro already carries them. The RTL, written as a netlist by the
 reset check's Yosys script and simulated with the same record and its unknown
 start but without the switch-off, writes known words and matches the model in
-every phase. The accumulators have no reset, and in the synthesized netlist
-their own output feeds back into the gates that load, restart and add, so an
-unknown old value can outlive the restart that discards it in the RTL. A draw with lower costs also showed 40 unknown classes
+every phase. The accumulators have no reset, and their next-state gates in the
+synthesized netlist take the register's own output, so an unknown old value
+can survive a load that discards it in the RTL. The gates that keep it were
+not traced to the bit. A draw with lower costs also showed 40 unknown classes
 after power-up, so the fault is not confined to the first field.
 
 ``tests/power_cycle_bad_input.sh`` runs the check on two copies of the

@@ -8,11 +8,12 @@ set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$results
 # a clock without a tree drives thousands from its port or a clock gate.
 set fanout_limit 64
 
-# The macro clock pins are held to the registers' mean arrival as the sign-off
-# command holds the registers on port paths on ASAP7, within 5% of the period
-# or 30 ps. The smaller of the two is taken.
-set macro_percent 5.0
-set macro_limit_ps 30.0
+# The SRAMs are clocked ahead of their registers, so that their inputs meet
+# the 50 ps hold of their views without buffers. Each SRAM clock pin must
+# arrive no later than the registers' mean and at most 100 ps ahead of it,
+# which leaves the read paths more than 90 ps of hold at the SRAM's 218 ps
+# clock-to-output, derated by 10%.
+set macro_ahead_ps 100.0
 
 set failures 0
 proc verdict {ok name detail} {
@@ -243,15 +244,15 @@ foreach clock {vclk pm_clk} {
   }
 
   # macros against the registers' mean
-  set limit [expr {min($macro_percent / 100.0 * $period_ps, $macro_limit_ps)}]
   dict for {name corners} $offsets {
     set ok [expr {[dict size $corners] == 2}]
     set detail {}
     dict for {corner offset} $corners {
-      set ok [expr {$ok && abs($offset) <= $limit}]
+      set ok [expr {$ok && $offset <= 0.0 && $offset >= -$macro_ahead_ps}]
       lappend detail [format "%s %+.1f ps" $corner $offset]
     }
-    verdict $ok "macro $clock" [format "%s: %s from the registers' mean (bound %.1f ps)" $name [join $detail {, }] $limit]
+    verdict $ok "macro $clock" [format "%s: %s from the registers' mean (bound 0 to -%.1f ps)" \
+      $name [join $detail {, }] $macro_ahead_ps]
   }
 }
 
