@@ -765,7 +765,9 @@ start but without the switch-off, writes known words and matches the model in
 every phase. The accumulators have no reset, and their next-state gates in the
 synthesized netlist take the register's own output, so an unknown old value
 can survive a load that discards it in the RTL. The gates that keep it were
-not traced to the bit. A draw with lower costs also showed 40 unknown classes
+not traced to the bit. The floorplan database, before placement adds any
+buffer, gives the same 265 mismatches, so the unknown comes with synthesis or
+the scan swap. A draw with lower costs also showed 40 unknown classes
 after power-up, so the fault is not confined to the first field.
 
 ``tests/power_cycle_bad_input.sh`` runs the check on two copies of the
