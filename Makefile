@@ -14,7 +14,7 @@ PLACED = $(FLOW_RESULTS)/3_place.odb
 FINAL = $(FLOW_RESULTS)/6_final.odb
 SIGNOFF_FINAL = $(SIGNOFF_WORK)/mvpp-final
 
-.PHONY: test validate ci ci-flow early placed signoff own-checks reset-xcheck scan-shift own-checks-bad-inputs \
+.PHONY: test validate ci ci-flow early placed signoff own-checks power-cycle reset-xcheck scan-shift own-checks-bad-inputs \
         own-checks-bad-layouts
 
 test: validate
@@ -54,7 +54,7 @@ placed: flow-place
 signoff: flow-final
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_CORES) --out $(SIGNOFF_FINAL) || status=1; \
-	$(MAKE) own-checks reset-xcheck || status=1; \
+	$(MAKE) own-checks reset-xcheck power-cycle || status=1; \
 	exit $$status
 
 # The clock-tree check reads the sign-off run's parasitics when they exist,
@@ -76,6 +76,10 @@ own-checks: flow-final
 	taskset -c $(FLOW_CPUS) python3 scripts/scan_shift.py --results $(FLOW_RESULTS) --database $(FINAL) \
 	  --out build/own_checks/scan_final || status=1; \
 	exit $$status
+
+# four-state power-cycle simulation of the final netlist
+power-cycle: flow-final
+	taskset -c $(TEST_CPUS) python3 scripts/power_cycle.py --database $(FINAL) --out build/own_checks/power_cycle
 
 # the layout checks on their generated bad databases, where each must fail
 own-checks-bad-layouts: flow-final
