@@ -94,10 +94,11 @@ export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/region_legalize.tcl
 export PRE_FINAL_REPORT_TCL    = $(FLOW_DIR)/final.tcl
 
 # detailed routing
-# This first pass stops the detailed router after its first iteration and
-# skips the antenna repair that would route again. On 8 threads the first
-# iteration of run 12 took 38 minutes and left 26,101 violations, and the
-# second had reached 20% after 15 minutes. The pass is to reach a GDS and a
-# whole sign-off run, so the violations are left in and counted.
-export DETAILED_ROUTE_END_ITERATION  = 1
+# This first pass stops the detailed router after its first iteration, which
+# the router counts as iteration 0, and skips the antenna repair that would
+# route again. On 8 threads that iteration of run 12 took 38 minutes and left
+# 26,101 violations, and the next had reached 20% after 15 minutes. The pass
+# is to reach a GDS and a whole sign-off run, so the violations are left in
+# and counted.
+export DETAILED_ROUTE_END_ITERATION  = 0
 export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
