@@ -19,7 +19,7 @@ FLOW_MAKE     = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_H
                 $(if $(MEDIAN_CANDIDATES),MEDIAN_CANDIDATES=$(MEDIAN_CANDIDATES)) \
                 $(FLOW_ARGS)
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-check flow-timing flow-picture flow-clean
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-check flow-timing flow-picture flow-route-picture flow-clean
 
 # reruns one flow step on the saved database of the step before it
 flow-do-%:
@@ -63,6 +63,10 @@ flow-timing: flow-place
 flow-picture: flow-place
 	FLOW_RESULTS=$(FLOW_RESULTS) QT_QPA_PLATFORM=offscreen taskset -c $(FLOW_CPUS) \
 	  openroad -no_init -no_splash -gui -exit $(FLOW_ROOT)/scripts/density_picture.tcl
+
+flow-route-picture: flow-final
+	FLOW_RESULTS=$(FLOW_RESULTS) QT_QPA_PLATFORM=offscreen taskset -c $(FLOW_CPUS) \
+	  openroad -no_init -no_splash -gui -exit $(FLOW_ROOT)/scripts/route_picture.tcl
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/*/asap7/mvpp/$(FLOW_VARIANT)
