@@ -50,10 +50,11 @@ placed: flow-place
 	  -D results=$(FLOW_RESULTS) -D stage=placed -D layout=3_place --out $(SIGNOFF_WORK)/placed
 
 # every stage to GDS, the whole sign-off, then the project's own checks
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 # Each part runs even when an earlier one failed, and the target fails if any did.
 signoff: flow-final
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_CORES) --out $(SIGNOFF_FINAL) || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_CORES) --out $(SIGNOFF_FINAL) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks reset-xcheck power-cycle || status=1; \
 	exit $$status
 
