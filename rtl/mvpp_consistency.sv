@@ -204,8 +204,14 @@ module mvpp_consistency
     assign base_x = sum_restart ? '0 : sum_x[c];
     assign base_y = sum_restart ? '0 : sum_y[c];
 
+    // Clear the sums on the region's reset, although a restart discards them. Synthesis merges
+    // the restart into the adder with the old sum in both polarities, so an unreset sum stays X
+    // in a gate simulation even where the hardware ignores it.
     always_ff @(posedge region_clk) begin
-      if (fill_slot && block_x[2] == 1'(c)) begin
+      if (region_reset) begin
+        sum_x[c] <= '0;
+        sum_y[c] <= '0;
+      end else if (fill_slot && block_x[2] == 1'(c)) begin
         sum_x[c] <= base_x + 13'(smo_vec.mv_x);
         sum_y[c] <= base_y + 13'(smo_vec.mv_y);
       end
