@@ -38,6 +38,10 @@ export SKIP_REPORT_METRICS ?= 1
 # Only the modules that synth_keep.tcl marks keep their boundary. The size
 # threshold is set out of reach, so no other module is kept for its size.
 export SYNTH_HDL_FRONTEND       = slang
+# Arrays stay registers rather than memories, so that flops keep the RTL's
+# names. As memories, the line buffer's two 8-bit select words became one
+# 16-bit register, and the RTL comparison paired registers of another shape.
+export SYNTH_SLANG_ARGS         = --no-implicit-memories
 export SYNTH_CANONICALIZE_TCL   = $(FLOW_DIR)/synth_keep.tcl
 export SYNTH_HIERARCHICAL       = 1
 export SYNTH_MINIMUM_KEEP_SIZE  = 100000000
