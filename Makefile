@@ -1,6 +1,6 @@
 CONFIG := signoff/mvpp.toml
 SIGNOFF_WORK := build/signoff
-TEST_CHECKS := lock,design,bench,mutants
+TEST_CHECKS := lock,design,bench,coverage,mutants
 
 include flow/flow.mk
 
