@@ -69,8 +69,8 @@ own-checks: flow-final
 	CHECK_DB=$(FINAL) FLOW_RESULTS=$(FLOW_RESULTS) taskset -c $(FLOW_CPUS) \
 	  openroad -no_init -no_splash -exit scripts/check_region_supply.tcl || status=1; \
 	spef=$(SIGNOFF_FINAL)/parasitics; \
-	if [ -f $$spef/slow.spef ] && [ -f $$spef/fast.spef ]; then \
-	  export SPEF_SLOW=$(CURDIR)/$$spef/slow.spef SPEF_FAST=$(CURDIR)/$$spef/fast.spef; \
+	if [ -f $$spef/SS.spef ] && [ -f $$spef/FF.spef ]; then \
+	  export SPEF_SLOW=$(CURDIR)/$$spef/SS.spef SPEF_FAST=$(CURDIR)/$$spef/FF.spef; \
 	fi; \
 	FLOW_RESULTS=$(FLOW_RESULTS) LAYOUT=6_final $(FLOW_MAKE) run \
 	  RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree || status=1; \

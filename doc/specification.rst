@@ -605,6 +605,24 @@ carry both VDD_SW straps that drop into the region and VDD straps that pass
 over it without vias. The region's rails are cut from the VDD rails at the
 fence. VSS is shared and joined in metal.
 
+RTL freeze
+==========
+
+The RTL is frozen at the version whose fill accumulators clear on the
+region's reset (commit 7c81edc). Any later change to it needs a reason from a
+report, a review or a failing test.
+
+The outline follows from the final database of run 12 (RTL 77aab9b), which
+holds 12,400 um2 of standard cells other than fill and decap, 52.2% of the
+23,760 um2 that the current core leaves free of macros. At 53% the cells need
+23,396 um2 free of macros. With the macros' 26,558 um2 and the core's width
+kept at 4,158 sites, the core becomes 224.532 x 222.480 um (824 rows) inside a
+die of 228.852 x 226.800 um. The frozen RTL synthesizes to 75,567 cells and
+10,363 um2 with the flow's settings, 1% less than the 10,469 um2 of run 12's
+netlist, so the new outline keeps that margin. The next pass from synthesis
+takes this outline. The fence, the bump grid and the supply feed points move
+with it.
+
 Main sizes and margins
 ======================
 

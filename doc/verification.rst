@@ -764,11 +764,40 @@ reset check's Yosys script and simulated with the same record and its unknown
 start but without the switch-off, writes known words and matches the model in
 every phase. The accumulators have no reset, and their next-state gates in the
 synthesized netlist take the register's own output, so an unknown old value
-can survive a load that discards it in the RTL. The gates that keep it were
-not traced to the bit. The floorplan database, before placement adds any
-buffer, gives the same 265 mismatches, so the unknown comes with synthesis or
-the scan swap. A draw with lower costs also showed 40 unknown classes
-after power-up, so the fault is not confined to the first field.
+can survive a load that discards it in the RTL. Synthesis folds the restart
+(``block_x[1:0] == 0``) and the load enable into each sum bit as
+``old & enable | ~old & restart``. With enable and restart both 1 this is 1
+whatever the old sum is, but a gate simulation gives X for ``1 & X | X & 1``
+(gates ``_5977_`` and ``_5978_`` for ``sum_y[0][0]``, and an OR4 of the same
+form for ``sum_x[0][12]``). The unknown then spreads through the carries into
+the fill word, the coarse-row macro and class bit 1. The floorplan database
+gives the same 265 mismatches, and the draw with lower costs showed 40 unknown
+classes after power-up, where the sums start unknown again.
+
+The hardware does not depend on the old sums. With the D inputs of all 52 sum
+flops forced to 0 during reset, and in a second run to 1, the old floorplan
+netlist matched the model in the first field (0 mismatches, forward classes
+210 / 199 / 231 / 0 in both runs). The accumulators now clear on the region's
+reset, which the RTL applies after every power-up of ``VDD_SW``. A netlist of
+that RTL (synthesis and floorplan only) passes with a reference recorded from
+the same RTL:
+
+==============  ==========================  ==========================
+phase           RTL 77aab9b, floorplan      with the sums' reset, floorplan
+                mismatches, classes         mismatches, classes
+==============  ==========================  ==========================
+before the cut  265, 210 / 51 / 114 / 0     0, 210 / 199 / 231 / 0
+VDD_SW off      0, 1,472 / 0 / 0 / 0        0, 1,472 / 0 / 0 / 0
+after power-up  0, 982 / 1,531 / 46 / 449   0, 982 / 1,531 / 46 / 449
+==============  ==========================  ==========================
+
+.. code-block:: text
+
+   power_cycle: PASS VDD_SW cut and restored mid-stream, nothing unknown past the clamps, every output as the model gives it
+
+The final netlist of run 12 is of RTL 77aab9b, without the reset. The proof
+of the new RTL waits for its placed and final netlists, and only the draw of
+seed 1 was run with it.
 
 ``tests/power_cycle_bad_input.sh`` runs the check on two copies of the
 netlist that ``tests/power_cycle_clamp_open.py`` writes. In the first, the

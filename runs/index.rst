@@ -3,10 +3,12 @@ Runs
 ====
 
 Every run is of the full design at the slow corner (SS, 0.63 V, 100 C) with
-the flow's constraints, on 8 threads. Timing is read after detailed
-placement with parasitics estimated from placement and ideal clocks, so
-hold is before the clock tree. Nothing was routed, so no run has a routing
-overflow or DRC count yet. Area is the standard-cell area without taps.
+the flow's constraints, on 8 threads. Up to run 10, timing is read after
+detailed placement with parasitics estimated from placement and ideal clocks,
+so hold is before the clock tree. Runs 11 and 12 read it after the step named,
+with the tree built; run 12's routed figures are the sign-off command's, from
+its own extraction. Overflow is global routing's, and the DRC count is the
+detailed router's. Area is the standard-cell area without taps and fill.
 
 ======  =======  ================  ==============  ==========  ==========  =========  ==========  =========  ===========  =========================
 run     variant  stage reached     outline (um)    WNS (ps)    TNS (ns)    hold (ps)  overflow    DRC        area (um2)   commit (flow, RTL)
@@ -29,6 +31,12 @@ lead-2  lead     detailed place    224.5 x 224.1   -224.4      not read    not r
 lead-3  lead     detailed place    224.5 x 224.1   -104.3      -5.6        -12.6      not routed  not run    11,424       flow of 98f1509, 98f1509
 lead-4  lead     detailed place    224.5 x 224.1   -165.9      -2.8        -12.5      not routed  not run    11,531       flow of 77aab9b, 77aab9b
 lead-5  lead     detailed place    224.5 x 224.1   -20.2       -0.06       -12.6      not routed  not run    11,532       setup repair in place.tcl, 77aab9b
+11      main     clock tree,       224.5 x 224.1   -5.0        not read    -7.6       not routed  not run    not read     eeab16f with SRAMs on
+                 failed                                                                                                   leaves, 77aab9b
+12      main     GDS, router       224.5 x 224.1   -26.2       -0.105      -2.1       0           26,101     12,207       6211a74, 77aab9b
+                 iteration 0
+names   names    synthesis         none            none        none        none       none        none       10,412       77aab9b with
+                                                                                                                          --no-implicit-memories
 ======  =======  ================  ==============  ==========  ==========  =========  ==========  =========  ===========  =========================
 
 Records:
@@ -45,6 +53,11 @@ Records:
   outline, the zone table, timing and the time of each step.
 - ``placement_density.rst``: runs 9 and 10, the target density of 0.70.
 - ``checks.rst``: the floorplan, region and scan-swap checks on bad inputs.
+- ``clock_tree.rst``: runs 11 and 12 to global routing, the SRAMs' clock and
+  the hold buffers.
+- ``first_route.rst``: run 12's detailed routing, GDS and the first whole
+  sign-off run, with the picture ``routed_layout.png``.
+- ``register_names.rst``: variant ``names`` and the RTL comparison.
 - ``rtl_timing.rst``: runs lead-1 to lead-5, the RTL changes that the placed
   timing called for, and the setup repair ahead of legalization. Variant
   ``lead`` ran on 4 threads (cores 11 to 14) beside variant ``main``. The

@@ -19,6 +19,9 @@ gui::set_display_controls "Layers/M1" visible false
 gui::set_display_controls "Layers/M8" visible false
 gui::set_display_controls "Layers/M9" visible false
 gui::set_display_controls "Shape Types/Routing/*" visible true
+gui::set_display_controls "Nets/*" visible true
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Macro" visible true
 gui::set_display_controls "Misc/Regions" visible true
 save_image -area $area -resolution [expr {$width / 480.0}] $folder/routed_layout.png
