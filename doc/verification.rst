@@ -571,8 +571,12 @@ command puts on port registers, and failed 12 of the 14 pins on run 12::
    clock tree check failed: 12 targets missed
 
 That bound contradicted the plan, which puts the SRAMs about two buffer
-levels early on purpose, and it was replaced by the window above. The window
-was not yet run on a routed database.
+levels early on purpose, and it was replaced by the window above. On run 12's
+final database, with the sign-off command's parasitics, every SRAM lies 31 to
+54 ps ahead at the slow corner and the check passes (see the run record).
+``tests/bad_layouts.sh`` on that database passed: the unchanged database
+passes every check, and every bad copy (``zone_overfill``, ``slvt_swap``,
+``clock_placed``, ``clock_tree_cut``, ``sram_clock_root``) is rejected.
 
 Bad layouts
 -----------
@@ -795,9 +799,10 @@ after power-up  0, 982 / 1,531 / 46 / 449   0, 982 / 1,531 / 46 / 449
 
    power_cycle: PASS VDD_SW cut and restored mid-stream, nothing unknown past the clamps, every output as the model gives it
 
-The final netlist of run 12 is of RTL 77aab9b, without the reset. The proof
-of the new RTL waits for its placed and final netlists, and only the draw of
-seed 1 was run with it.
+The final netlist of run 12 is of RTL 77aab9b, without the reset, and ``make
+signoff`` gave the same figures on it as on the placed netlist (265
+mismatches before the cut, none after). The proof of the new RTL waits for its
+placed and final netlists, and only the draw of seed 1 was run with it.
 
 ``tests/power_cycle_bad_input.sh`` runs the check on two copies of the
 netlist that ``tests/power_cycle_clamp_open.py`` writes. In the first, the

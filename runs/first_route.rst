@@ -135,3 +135,44 @@ that row have no path to VSS. The region must end short of the core's edge,
 or its outer rails need their own vias. The supply drops of 4.5 to 4.9% need a
 denser or wider mesh between the bumps. Power was 169.9 mW from the
 workload's activity. The command wrote its 16 figures to ``signoff.csv``.
+
+Clock tree after routing
+========================
+
+``scripts/check_clock_tree.tcl`` on the final database with the sign-off
+command's SS and FF parasitics (the clock arrival taken midway between early
+and late)::
+
+    clock   corner sinks       count   min_ps  mean_ps   max_ps  skew_ps
+    vclk    slow   registers   13295    350.9    386.4    419.2     68.3
+    vclk    slow   macros         14    332.8    345.9    355.3     22.4
+    vclk    fast   registers   13295    202.1    224.1    248.9     46.8
+    vclk    fast   macros         14    191.2    201.3    209.4     18.3
+    pm_clk  slow   registers       8     54.5     54.5     54.6      0.1
+    pm_clk  fast   registers       8     31.6     31.6     31.7      0.1
+    clock tree check passed
+
+Every SRAM clock pin arrives 31 to 54 ps ahead of the registers' mean at SS
+and 15 to 33 ps ahead at FF, inside the window of 0 to 100 ps. The run of
+``make signoff`` itself found no SPEF under the names it looked for and
+estimated the parasitics from placement (skew 80.0 ps at SS); the target now
+reads the command's ``SS.spef`` and ``FF.spef``.
+
+Own checks in make signoff
+==========================
+
+After the sign-off command, ``make signoff`` ran the project's own checks on
+the final database. Utilization, the SLVT share, the region's supply and
+clamps, the clock tree, the scan shift through all eight chains of the final
+netlist (64 bits through each, 13,303 flops) and the four-state reset check
+passed. The power-cycle proof failed as on the placed netlist, since run 12 is
+of RTL 77aab9b, whose fill accumulators have no reset::
+
+    phase             outputs   rows  mismatches    forward classes 0 / 1 / 2 / 3
+    before the cut       2015     32         265               210 / 51 / 114 / 0
+    VDD_SW off           2817     48           0                 1472 / 0 / 0 / 0
+    after power-up       5408     96           0            982 / 1531 / 46 / 449
+    power_cycle: FAIL 265 mismatches against the model; 265 unknown output words and 0 unknown control samples
+
+``make signoff`` therefore exited with an error, as it must with any check
+failing.
