@@ -91,6 +91,12 @@ export MAX_ROUTING_LAYER     = M7
 export HOLD_SLACK_MARGIN    ?= 5
 export SETUP_SLACK_MARGIN   ?= 0
 export TNS_END_PERCENT      ?= 100
+# Run 13 left 56 data pins up to 0.3392 ns at SS against the 0.32 ns limit
+# once routed, so repair_design aims 10% below the limit.
+export SLEW_MARGIN          ?= 10
+# margins of the repair after global routing (route_setup.tcl)
+export GRT_SETUP_SLACK_MARGIN ?= 25
+export GRT_HOLD_SLACK_MARGIN  ?= 10
 
 # clock tree
 # The tree is built with one buffer size, and timing is repaired in the
@@ -99,6 +105,8 @@ export PRE_CTS_TCL             = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL            = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
 export CTS_BUF_LIST            = BUFx12_ASAP7_75t_L
+# leaf nets split after the tree (clock_split.tcl in cts_repair.tcl)
+export CLOCK_LEAF_HPWL_UM     ?= 60
 
 # routing
 # Detailed routing takes ROUTE_THREADS threads (flow.mk runs the route and
@@ -113,9 +121,12 @@ export PRE_FINAL_REPORT_TCL    = $(FLOW_DIR)/final.tcl
 # routed-database ECO
 # Timing, slew and capacitance are repaired on the routed database ahead of
 # filler placement, which keeps 5_2_route.odb as the restart point.
-# In run 13 the ECO's detailed route, on 473 touched nets, reported over a
-# million violations halfway through its first iteration and was stopped, so
-# the stage only extracts and reports the routed figures until that is found.
+# SKIP_ROUTE_ECO = 1 leaves the database as routed and only reports its
+# extracted figures.
 export PRE_FILLCELL_TCL        = $(FLOW_DIR)/eco.tcl
 export ECO_ROUTE_ITERATIONS   ?= 12
+export ECO_ROUNDS             ?= 1
+export ECO_HOLD_MARGIN_PS     ?= 5
+export CLOCK_LEAF_SLEW_PS     ?= 55
+export CLOCK_LEAF_SPAN_UM     ?= 30
 export SKIP_ROUTE_ECO         ?= 1

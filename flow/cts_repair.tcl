@@ -5,6 +5,11 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/flow.sdc
 estimate_parasitics -placement
 
+# long leaf nets split before the repair (clock_split.tcl); the new leaf
+# buffers are legalized with the repair's cells below
+source $::env(FLOW_DIR)/clock_split.tcl
+estimate_parasitics -placement
+
 # setup and hold repair at both corners
 repair_timing_helper
 detailed_placement

@@ -22,112 +22,205 @@ proc eco_figures {label} {
 }
 
 # parasitics
-# One extraction of the routed wires serves both corners, which differ in
-# their cell libraries.
-set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+# extract_parasitics drops the router's patches (minimum-area and via
+# enclosure fills) from the database it runs on, so each extraction runs in a
+# session of its own on a saved copy. One extraction serves both corners,
+# which differ only in their cell libraries.
+proc eco_parasitics {tag} {
+  set db $::env(RESULTS_DIR)/5_3_eco_$tag.odb
+  set spef $::env(RESULTS_DIR)/5_3_eco_$tag.spef
+  write_db $db
+  exec env ECO_EXTRACT_DB=$db ECO_EXTRACT_SPEF=$spef $::env(OPENROAD_EXE) -no_init -exit \
+    $::env(FLOW_DIR)/eco_extract.tcl >& $::env(LOG_DIR)/5_3_eco_extract_$tag.log
+  file delete $db
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
+eco_parasitics routed
 eco_figures "routed"
 
 if {[info exists ::env(SKIP_ROUTE_ECO)] && $::env(SKIP_ROUTE_ECO)} {
   return
 }
 
-# state before the repair
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net != "NULL" && ![$net isSpecial]} {
-      lappend nets [$net getName]
+proc eco_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && ![$net isSpecial]} {
+        lappend nets [$net getName]
+      }
+    }
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+  }
+  return $state
+}
+
+proc eco_round {round} {
+  set block [ord::get_db_block]
+  set before [eco_state]
+
+  # repair
+  global_route -start_incremental
+  set ::clock_split_moved {}
+  if {$round == 1} {
+    source $::env(FLOW_DIR)/clock_split.tcl
+  }
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -allow_setup_violations
+
+  # legalization of new, resized and moved cells only
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] == "PLACED" && [dict exists $before $name] \
+          && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName] \
+          && $name ni $::clock_split_moved} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] $nets]
-}
-
-# repair
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin 5 -allow_setup_violations
-
-# legalization of new and resized cells only
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] == "PLACED" && [info exists before($name)] \
-        && [lindex $before($name) 0] == [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+  check_placement
 
-# wires of every net whose pins changed or moved
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists before($name)] && [lindex $before($name) 0] == [[$inst getMaster] getName] \
-        && [lindex $before($name) 1] == [$inst getLocation]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net != "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] 1
+  # wires of every net whose pins changed or moved
+  set after [eco_state]
+  set touched [dict create]
+  dict for {name state} $after {
+    if {[dict exists $before $name] && [dict get $before $name] == $state} {
+      continue
     }
-  }
-  if {[info exists before($name)]} {
-    foreach net_name [lindex $before($name) 2] {
+    foreach net_name [lindex $state 2] {
       dict set touched $net_name 1
     }
-  }
-  unset -nocomplain before($name)
-}
-# cells that the repair removed
-foreach name [array names before] {
-  if {[$block findInst $name] == "NULL"} {
-    foreach net_name [lindex $before($name) 2] {
-      dict set touched $net_name 1
+    if {[dict exists $before $name]} {
+      foreach net_name [lindex [dict get $before $name] 2] {
+        dict set touched $net_name 1
+      }
     }
   }
+  # cells that the repair removed
+  dict for {name state} $before {
+    if {![dict exists $after $name]} {
+      foreach net_name [lindex $state 2] {
+        dict set touched $net_name 1
+      }
+    }
+  }
+  # The router chooses pin access jointly for cells that abut in a row, so a
+  # new neighbour can change the access of an untouched cell. A routed net on
+  # such a cell then stopped the route with DRT-1231 (run 15), so the nets of
+  # every abutting group that holds a changed cell are routed again too.
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+  }
+  set neighbours 0
+  dict for {y cells} $rows {
+    set group {}
+    set changed 0
+    set last_end -1
+    foreach cell [concat [lsort -integer -index 0 $cells] {{-1 -1 {}}}] {
+      lassign $cell x_min x_max name
+      if {$x_min != $last_end && $group != {}} {
+        if {$changed} {
+          foreach member $group {
+            foreach net_name [lindex [dict get $after $member] 2] {
+              if {![dict exists $touched $net_name]} {
+                dict set touched $net_name 1
+                incr neighbours
+              }
+            }
+          }
+        }
+        set group {}
+        set changed 0
+      }
+      if {$name == {}} {
+        break
+      }
+      lappend group $name
+      if {![dict exists $before $name] || [dict get $before $name] != [dict get $after $name]} {
+        set changed 1
+      }
+      set last_end $x_max
+    }
+  }
+  utl::info FLW 974 "ECO round $round: $neighbours nets of abutting cells added."
+
+  set destroyed 0
+  foreach net_name [dict keys $touched] {
+    set net [$block findNet $net_name]
+    if {$net != "NULL" && [$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  utl::info FLW 972 "ECO round $round: wires of $destroyed nets removed for routing again."
+
+  global_route -end_incremental
+  global_connect
+  source $::env(FLOW_DIR)/region_supply.tcl
+
+  # routing of the touched nets
+  # The router's later iterations only revisit violations that it could not
+  # clear before, so the ECO's route stops after ECO_ROUTE_ITERATIONS.
+  set_thread_count $::env(ROUTE_THREADS)
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc_$round.rpt -verbose 1 \
+    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
+  if {[info exists ::env(OR_SEED)]} {
+    lappend route_args -or_seed $::env(OR_SEED)
+  }
+  # A pin that still loses its access stops the router with DRT-1231, whose
+  # error names only the message, so the pin is read from the stage's log.
+  # Its cell's nets lose their wires and the route runs once more.
+  if {[catch {detailed_route {*}$route_args} message]} {
+    set log [open $::env(LOG_DIR)/5_3_fillcell.tmp.log]
+    set text [read $log]
+    close $log
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $text]
+    if {$message != "DRT-1231" || $pins == {}} {
+      error $message
+    }
+    set inst_name [lindex $pins end]
+    set inst [$block findInst $inst_name]
+    if {$inst == "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst == "NULL"} {
+      error "$message on $inst_name, which is not in the database"
+    }
+    utl::warn FLW 975 "ECO round $round: DRT-1231 on $inst_name, its nets are routed again."
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route {*}$route_args
+  }
+
+  eco_parasitics round$round
+  eco_figures "after ECO round $round"
 }
-set destroyed 0
-foreach net_name [dict keys $touched] {
-  set net [$block findNet $net_name]
-  if {$net != "NULL" && [$net getWire] != "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
+
+# A round that leaves setup, hold or slew open is followed by another, up to
+# ECO_ROUNDS.
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  eco_round $round
+  if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 \
+        && [sta::max_slew_violation_count] == 0} {
+    break
   }
 }
-utl::info FLW 972 "ECO: wires of $destroyed nets removed for routing again."
-
-global_route -end_incremental
-global_connect
-source $::env(FLOW_DIR)/region_supply.tcl
-
-# routing of the touched nets
-set_thread_count $::env(ROUTE_THREADS)
-# The router's later iterations only revisit violations that it could not
-# clear before, so the ECO's route stops after ECO_ROUTE_ITERATIONS.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
-if {[info exists ::env(OR_SEED)]} {
-  lappend route_args -or_seed $::env(OR_SEED)
-}
-detailed_route {*}$route_args
-
-# figures after the ECO, on a new extraction
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-eco_figures "after the ECO"

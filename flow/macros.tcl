@@ -78,10 +78,15 @@ set coarse_height [$coarse_master getHeight]
 set east_column [snap_down [expr {[$fence xMax] - $coarse_width}] $site_width [$core xMin]]
 set west_column [$fence xMin]
 
+# The macros of a column stand 1.152 um (24 M4 tracks) apart. Abutting, the
+# upper macro's lowest data pin lay 0.58 um above the shared edge, and the
+# router left an M4 spacing violation there in each column (run 13).
+set coarse_gap [expr {24 * $track_pitch}]
 foreach macro $coarse_macros {
   lassign $macro inst index
   set level [expr {$index % 3}]
-  set y [snap_down [expr {[$fence yMax] - ($level + 1) * $coarse_height}] $track_pitch 0]
+  set y [snap_down [expr {[$fence yMax] - ($level + 1) * $coarse_height - $level * $coarse_gap}] \
+    $track_pitch 0]
   if {$index < 3} {
     put_macro $inst $west_column $y MY
   } else {

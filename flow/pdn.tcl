@@ -85,6 +85,19 @@ define_pdn_grid -name core_grid -voltage_domains {CORE} -pins {M9}
 supply_grid core_grid [expr {double([$core xMin]) / $dbu}] [expr {double([$core yMin]) / $dbu}] \
   $fence_xc $fence_yc $strap_pitch $mesh_pitch $pair_width $pair_spacing
 
+# always-on ground and power west of the fence
+# The always-on M6 straps stop about 5 um short of the fence's west edge, and
+# the always-on M7 pairs keep the 22.5 um pitch that is centred on the fence,
+# so north of the fence's south edge the always-on cells between x = 170 um
+# and the fence were 15 to 20 um of M6 from an M7 join. Run 13's routed
+# ground drop peaked there (3.13% at x = 173.9 um, y = 95.0 um). One more
+# always-on M7 pair crosses the ends of those M6 straps.
+set fence_west [expr {double([$fence xMin]) / $dbu}]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set west_pair_centre [expr {$fence_west - 6.4}]
+add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 0.544 -pitch 200.0 \
+  -offset [format %.3f [expr {$west_pair_centre - 0.544 - $core_x0}]] -number_of_straps 1
+
 # switched grid
 define_pdn_grid -name region_grid -voltage_domains {SWITCHED} -pins {M9}
 supply_grid region_grid [expr {double([$fence xMin]) / $dbu}] [expr {double([$fence yMin]) / $dbu}] \

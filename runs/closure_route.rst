@@ -101,9 +101,9 @@ gave exactly the sign-off's figures (setup -26.2 ps, TNS -0.105 ns, hold
 The repair then met setup (+5.1 ps after 65 resized cells), buffered 22 slew
 nets and added 312 hold buffers, and 473 nets lost their wires for routing
 again. The detailed route of those nets counted 1,031,148 violations halfway
-through its first iteration and was stopped after 14 minutes, so the ECO's
-route is wrong in a way not yet found (the router read 21 layers and
-treated the design as unrouted). The stage now stops after the extraction
+through its first iteration and was stopped after 14 minutes. The cause was
+found later (runs/eco_route.rst): the stage's extraction had dropped the
+router's patches from the database. The stage now stops after the extraction
 (``SKIP_ROUTE_ECO`` = 1), and run 13's final database is the route as the
 router left it.
 
@@ -133,8 +133,9 @@ rtl                 599 registers differ          pass
 power               169.9 mW                      173.3 mW
 ==================  ============================  ============================
 
-The sign-off's routing check counts rules that the router left alone:
-minimum area (M2 20,861, M3 940, M4 1,363) and corner spacing (M2 434, M3
+The sign-off's routing check counts rules that the router seemed to leave
+alone. They are the router's own minimum-area and enclosure patches, which
+the fill stage's extraction had dropped (runs/eco_route.rst): minimum area (M2 20,861, M3 940, M4 1,363) and corner spacing (M2 434, M3
 4,406, M4 1,792). DRC fails on V1 enclosure by M2 (36,501) and M2 and M3
 corner spacing in the 106 windows it ran, and LVS and DRC both find 11
 shapes of the database missing from the GDS, on M2 at x 200.634 and 170.436

@@ -169,6 +169,40 @@ breaks that along its whole length. At 1.0 um the strap centres move from
 The straps keep their width, so the figures above should hardly move, but
 that grid was not run.
 
+Run 13's ground drop
+====================
+
+Run 13's sign-off read 3.13% (21.9 mV) on VSS, worst at
+``u_egress/delaybuf_8_vclk`` at (173.9, 95.0), 1 um west of the fence and
+3 um above its south edge. The pin voltages of ``ir/VSS.voltage.csv``, binned
+by 4 um in x and 10 um in y west of the fence, show the drop building
+towards the fence's west edge in the row band from y = 90 to 100 um:
+
+==========  =======  =======  =======  =======  =======  =======  =======
+y (um)      x 150    x 154    x 158    x 162    x 166    x 170    x 174
+==========  =======  =======  =======  =======  =======  =======  =======
+110 to 120  11.2     11.8     12.2     12.7     12.9     13.2     none
+100 to 110  11.0     11.6     12.8     14.1     14.7     14.9     none
+90 to 100   12.9     15.2     16.4     17.8     18.5     21.9     21.9
+80 to 90    9.7      10.6     11.8     12.4     12.6     13.2     14.9
+==========  =======  =======  =======  =======  =======  =======  =======
+
+The straps of run 13's routed database (5_2_route.odb) around that corner
+give the cause. The always-on M7 ground straps stand at x = 154.9 um and, below
+the fence only, at 177.4 and 199.9 um, so above y = 92.3 um the always-on
+cells between x = 170 um and the fence are 15 to 20 um of M6 from the nearest
+M7 join, against at most 11.25 um elsewhere. The always-on M6 ground straps
+(0.29 um wide) end at x = 169.9 um, short of the fence, and the last
+always-on M5 ground strap stands at x = 169.8 um. The region's own M7 ground
+strap at x = 177.4 um lies 7.5 um east of those M6 ends.
+
+The fix is in the grid, ahead of placement: either the always-on M6 ground
+straps run on into the fence to the region's M7 ground strap at x = 177.4 um
+(VSS is one net, and the region's M6 straps lie on other tracks), or an
+always-on M7 pair stands just west of the fence from y = 92.3 um up. Both
+change M6 or M7 tracks in a routed area, so neither can be added to run 13's
+routed database, and neither has been built or run.
+
 Not run
 =======
 

@@ -37,6 +37,14 @@ rtl-timing-5  rtl-timing  detailed place    224.5 x 224.1   -20.2       -0.06   
                           iteration 0
 13            main        GDS, converged    224.5 x 222.5   -39.8       -0.333      -7.7       0           4          12,574       see record, 7c81edc
                           route
+14            main        routed ECO,       224.5 x 222.5   -39.8       -0.332      -7.7       0           1,996      not read     ECO on run 13's route, 7c81edc
+                          stopped                                                                                                  (patches kept)
+15            main        routed ECO,       224.5 x 222.5   -39.8       -0.332      -7.7       0           747        not read     ECO with clock split,
+                          failed                                                                                                   7c81edc
+16            main        GDS               224.5 x 222.5   -39.8       -0.332      -7.7       0           4          12,574       run 13's route, patches
+                                                                                                                                   kept, 7c81edc
+17            eco         routed ECO,       224.5 x 222.5   -39.8       -0.332      -7.7       0           9,756      not read     ECO with neighbour nets and
+                          stopped                                                                                                  DRT-1231 retry, 7c81edc
 ctsA          ctsA        clock tree        224.5 x 224.1   -83.7       not read    not read   not routed  not run    not read     probe on run 12
 ctsB          ctsB        clock tree        224.5 x 224.1   -95.7       not read    not read   not routed  not run    not read     probe on run 12
 names         names       synthesis         none            none        none        none       none        none       10,412       77aab9b with
@@ -88,3 +96,5 @@ Run 3's timing was read with the constraints as corrected after it (see its
 record), since the flow's own copy had lost the crossing exceptions' ends.
 Runs 4 and 5 used the flow of 0b5be48 without its fence-rail rule (9bd2b61),
 with the RTL of 48f0a44 and f94add0.
+- ``eco_route.rst``: runs 14 to 17, the router's patches that the fill
+  stage's extraction dropped, and the routed ECO's detailed routes.
