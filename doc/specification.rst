@@ -556,8 +556,11 @@ flush with the core edge, since rows shorter than 14 um beside a macro get no
 tap cell.
 
 The region occupies the north part of the east column. Its six coarse-row
-macros (16.72 x 42 um) stand in two mirrored columns of three, facing a 15 um
-channel that holds the region's logic. The south part of the east column is on
+macros (16.72 x 42 um) stand in two mirrored columns of three, facing an
+18.5 um channel that holds the region's logic. The macros of a column stand
+1.152 um (24 M4 tracks) apart: abutting, the upper macro's lowest data pin lay
+0.58 um above the shared edge, where the router left an M4 spacing violation
+in each column (run 13). The south part of the east column is on
 VDD and holds the smoothing's last stages, the alignment delay, the clamps
 along the fence's south edge and the egress registers at the east edge. Signals
 cross the macros on M5 to M7, which the macros do not block.
@@ -582,6 +585,14 @@ the ungated registers. The region's subtree lies inside the fence and its
 buffers are on VDD_SW, because every cell that the flow adds between region
 cells joins the region. Tree buffers that serve always-on registers are kept
 outside the fence.
+
+The tree builder clusters some gated registers over spans of up to 70 x 40 um,
+and those leaf wires missed the 60 ps clock slew limit once routed (run 13,
+106 ps at TT). After the tree, every leaf net whose registers span more than
+60 um (half-perimeter), or whose estimated slew exceeds 55 ps at SS, is split
+at the widest gaps between its registers into parts of at most 30 um, each
+part with a copy of the leaf buffer on the same input net, so the tree keeps
+its depth.
 
 The SRAMs are clocked ahead of their registers. Each SRAM input is driven
 straight from a register, and the SRAM views ask for 50 ps of hold, so an SRAM
@@ -621,7 +632,11 @@ their largest width, in pairs 1 um apart (the deck's spacing for edges longer
 than 1 um), every 7.5 um, a sixth of the bump pitch. The region's ground
 current crosses the region's own M7 joins to reach a bump, so the region
 repeats them every 7.5 um, while the always-on grid keeps 22.5 um and its M7
-tracks.
+tracks. The always-on M6 straps end about 5 um short of the fence's west
+edge, so one more always-on M7 pair stands 6.4 um west of that edge across
+the ends of those straps; without it, the always-on cells beside the fence
+were up to 20 um of M6 from an M7 join, and run 13's ground drop peaked there
+(runs/grid_drop.rst).
 
 ========  ==========  ===========  ==============================  =================
 layer     width (um)  pitch (um)   role                            tracks taken

@@ -129,4 +129,4 @@ export ECO_ROUNDS             ?= 1
 export ECO_HOLD_MARGIN_PS     ?= 5
 export CLOCK_LEAF_SLEW_PS     ?= 55
 export CLOCK_LEAF_SPAN_UM     ?= 30
-export SKIP_ROUTE_ECO         ?= 1
+export SKIP_ROUTE_ECO         ?= 0

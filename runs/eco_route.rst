@@ -86,6 +86,8 @@ were routed again. The router's first iteration ended at 9,756 violations;
 the machine was shut down during its second, so the run has no result and
 the retry was never exercised.
 
-The routed ECO therefore stays off (``SKIP_ROUTE_ECO`` = 1 by default): on
-this design its detailed route takes about as long as the first route, and
-none of runs 14, 15 or 17 reached a routed database.
+None of runs 14, 15 or 17 reached a routed database. On run 18's route,
+whose misses were small (setup -4.4 ps, hold -1.2 ps, 2 slew pins), the same
+stage touched 556 nets and routed them clean in 29.6 minutes
+(runs/closure_margins.rst), so the ECO is on in the flow again. The
+``DRT-1231`` retry has still never run.

@@ -201,7 +201,10 @@ straps run on into the fence to the region's M7 ground strap at x = 177.4 um
 (VSS is one net, and the region's M6 straps lie on other tracks), or an
 always-on M7 pair stands just west of the fence from y = 92.3 um up. Both
 change M6 or M7 tracks in a routed area, so neither can be added to run 13's
-routed database, and neither has been built or run.
+routed database. The second is built from run 18 on (``flow/pdn.tcl``): an
+always-on M7 pair whose ground strap stands at x = 167.5 to 168.0 um and its
+power strap at 168.6 to 169.1 um, over the whole core height, across the
+ends of the always-on M6 straps (runs/closure_margins.rst).
 
 Not run
 =======

@@ -1,24 +1,23 @@
 ===================================
-Hand-off views of run 12's database
+Hand-off views of run 18's database
 ===================================
 
-``make handoff`` was run on the final database of run 12 (RTL 77aab9b), with
-the sign-off run's parasitics and the bump map that run 12 was built with
-(``signoff/mvpp.toml`` of commit 269a5ec, since the current file holds the
-sites of the new outline):
+``make handoff`` was run on the final database of run 18 (RTL 7c81edc) in
+``build/flow/results/asap7/mvpp/main``, with the parasitics of the sign-off run
+in ``build/signoff/mvpp-final`` and the bump map of ``signoff/mvpp.toml``. The
+sign-off run had judged the same netlist (its ``final.v`` equals
+``6_final.v``), so the target took its extraction at both corners. The
+sign-off run held the other cores, so the views were built on two:
 
 .. code-block:: text
 
-   make handoff HANDOFF_DIR=build/handoff-dev/views \
-     FLOW_RESULTS=build/flow/results/asap7/mvpp/run12 \
-     HANDOFF_SIGNOFF=build/signoff/mvpp-final HANDOFF_CONFIG=build/handoff-dev/mvpp_run12.toml \
-     HANDOFF_CPUS=12-14 HANDOFF_JOBS=3
+   make handoff HANDOFF_CPUS=13-14 HANDOFF_JOBS=2
+   make handoff-bad-inputs HANDOFF_CPUS=13-14
 
-It took 10 min 55 s on three cores (27 min of processor time). Each of the
-eight model sessions took about 5 minutes, most of it in reading the database
-and the 143 MB SPEF. Run alone, the abstract took 35 s, the netlists 13 s, the
-UPF check 58 s and the LEF check 12 s, and each port check takes under a
-second. ``make handoff-bad-inputs`` took 44 s.
+``make handoff`` took 7 min 31 s and ``make handoff-bad-inputs`` 21 s, with no
+change to any script. The abstract took 19 s and the netlists 5 s. Each of the
+eight model sessions took 1.5 to 2 minutes, two at a time. The UPF
+check took 14 s, the LEF check 6 s and each port check under a second.
 
 Views
 =====
@@ -26,27 +25,37 @@ Views
 =============================  ===============================================================
 view                           result
 =============================  ===============================================================
-``mvpp.lef``                   228.852 x 228.420 um, 110 signal pins on M4 (west, east) and M5
-                               (south), 11 ``VDD``, 3 ``VDD_SW`` and 11 ``VSS`` ports on M9
+``mvpp.lef``                   228.852 x 226.800 um, 110 signal pins on M4 (west, east) and M5
+                               (south), 11 ``VDD``, 2 ``VDD_SW`` and 12 ``VSS`` ports on M9,
+                               each 2 x 12 um
 ``mvpp.v``                     identical to the flow's ``6_final.v`` byte for byte
-``mvpp_pg.v``                  with supply pins; the region's cells on ``VDD_SW``
+``mvpp_pg.v``                  with supply pins; 16,910 instances on ``VDD_SW``, every
+                               ``u_consistency`` cell among them
 ``liberty/``                   8 models; no port arc starts or ends at a macro in any session
 ``sdc/``                       4 modes; the func_off file reads on ``mvpp.v`` in OpenSTA without
-                               error, with ``u_clamp/u_enable_and/Y`` held at 1
-``mvpp_SS.spef``,              the sign-off run's extraction; both files are the same, since
-``mvpp_FF.spef``               ASAP7 has one set of extraction rules
+                               an error, with ``u_clamp/u_enable_and/Y`` held at 1
+``mvpp_SS.spef``,              the sign-off run's extraction (90,909 nets, ``|`` divider); the
+``mvpp_FF.spef``               two files are the same, since ASAP7 has one set of extraction
+                               rules
 =============================  ===============================================================
 
-The abstract is OpenROAD's ``write_abstract_lef -bloat_occupied_layers``, which
-already gives ``VDD``, ``VDD_SW`` and ``VSS`` as supply pins, but over the whole
-length of every M9 strap. The script replaces their ports with the strap pieces
-under the bumps, 1.6 x 12 um each.
+Every SPEF net was found in the database. Each session reports 1,207 drivers
+without parasitics, all of them outputs that drive no net: 1,055 dummy loads
+that the tree builder placed on the clock nets and 152 unused read-data bits
+of the macros.
 
-Every model session found the clock insertion the same in all four modes
-(vclk 256.9 to 358.1 ps at SS and 167.2 to 230.2 ps at FF). A func_on SS model
-written with an empty ``derates.sdc`` came out identical byte for byte, so
-``write_timing_model`` sets the constraints' derates aside and the models
-carry none.
+Every model gives the same clock insertion in all four modes. For a rising
+edge the tree paths are:
+
+======  ======  ================  ===========================
+clock   corner  tree path (ps)    mean arrival at registers
+                                  (ps)
+======  ======  ================  ===========================
+vclk    SS      278.7 to 404.3    351.1
+vclk    FF      177.3 to 257.2    221.8
+pm_clk  SS      43.0 to 44.1      43.5
+pm_clk  FF      26.5 to 27.1      26.8
+======  ======  ================  ===========================
 
 Checks
 ======
@@ -55,95 +64,60 @@ The LEF read back into OpenROAD beside the final database:
 
 .. code-block:: text
 
-   PASS class          CLASS BLOCK
-   PASS size           228.852 x 228.420 um against the die's 228.852 x 228.420 um
+   PASS size           228.852 x 226.800 um against the die's 228.852 x 226.800 um
    PASS signal_pins    110 pins compared by name, direction, layer and position; 0 differ ; 0 not in the database
    PASS supply_pin     VDD USE POWER, 11 ports on M9, 11 bumps in the configuration
-   PASS supply_pin     VDD_SW USE POWER, 3 ports on M9, 3 bumps in the configuration
-   PASS supply_pin     VSS USE GROUND, 11 ports on M9, 11 bumps in the configuration
+   PASS supply_pin     VDD_SW USE POWER, 2 ports on M9, 2 bumps in the configuration
+   PASS supply_pin     VSS USE GROUND, 12 ports on M9, 12 bumps in the configuration
    PASS obstructions   on LVTN LVTP M1 M2 M3 M4 M5 M6 M7 M8 M9 RVTN RVTP; routing layers without one:
 
-The UPF through ``read_upf`` on the final database. OpenROAD's reader stored the
-two domains, the isolation strategy's domain, clamp value, signal, sense and
-location, and the interface cell. It implements no supply, state or
-power-state-table command, so the script sets those aside and holds the
-database to them itself:
+The UPF through ``read_upf`` on the final database, with the supply and
+power-state commands that OpenROAD does not implement held to the database by
+the script:
 
 .. code-block:: text
 
-   PASS elements         5428 instances under u_consistency on VDD_SW, 0 elsewhere
-   PASS added_cells      8020 other instances on VDD_SW (flow buffers, taps, fill), 0 outside the fence
-   PASS clamp_cell       u_clamp/u_class0_and AND2x2_ASAP7_75t_R on VDD, data from u_consistency/region_class\[0\]$_SDFF_PP0_ (u_consistency/region_class[0]), inverted u_clamp/isolate found
+   PASS elements         5559 instances under u_consistency on VDD_SW, 0 elsewhere
+   PASS added_cells      11351 other instances on VDD_SW (flow buffers, taps, fill), 0 outside the fence
+   PASS clamp_cell       u_clamp/u_scan_and AND2x2_ASAP7_75t_R on VDD, data from u_consistency/g_coarse\[5\].u_ram/hold_q\[6\]$_DFF_P_ (u_consistency/region_scan_out), inverted u_clamp/isolate found
    PASS enable           u_clamp/u_enable_and takes {u_pm_if/clamp_enable$_SDFFE_PP1P_} on VDD
    PASS crossings        0 inputs on other supplies driven from VDD_SW without a clamp
-   not checked: supply states, the power-state table and the isolation timing; no tool here reads them
 
-Each model as the only cell of a top level in OpenSTA, its ports timed against
-the budgets from the registers' mean clock arrival, with 25 ps of setup and
-8 ps of hold uncertainty. All eight pass. The worst slacks:
+Each model was timed in OpenSTA as the only cell of a top level, its ports
+against the budgets from the registers' mean clock arrival, with 25 ps of
+setup and 8 ps of hold uncertainty. All eight pass. The worst slacks in
+func_on, in ps:
 
-=========================  ==============  ==============  ==============  ==============
-interface                  setup, SS       hold, SS        setup, FF       hold, FF
-=========================  ==============  ==============  ==============  ==============
-ingress (340 ps)           294.0           51.9            373.3           25.1
-egress (420 ps)            76.1            141.5           246.9           64.0
-power manager (10,000 ps)  9,837.8         38.5            9,909.4         12.0
-scan, pm_clk chain         11,819.9        22.4            11,898.2        7.1
-=========================  ==============  ==============  ==============  ==============
+==============================  ===========  =========  ===========  =========
+interface                       setup, SS    hold, SS   setup, FF    hold, FF
+==============================  ===========  =========  ===========  =========
+ingress (340 ps)                255.2        82.7       359.5        40.9
+egress (420 ps)                 56.5         199.3      238.3        99.6
+power manager (10,000 ps)       9,836.3      42.0       9,908.8      15.2
+reset (336.7 ps)                316.0        118.4      388.6        57.8
+scan, vclk chains (336.7 ps)    99.7         116.0      298.8        43.2
+scan, pm_clk chain (8,000 ps)   11,847.8     49.6       11,912.6     17.0
+==============================  ===========  =========  ===========  =========
 
-These interfaces have the same worst slacks in func_on, func_off and
-scan_capture. In scan_shift every port has a budget of 4,000 ps on a 10,000 ps
-period, and the least setup slack is 5,654.4 ps (``out_error`` at SS), with the
-same hold slacks as above. The egress path at SS, from
-``ports_func_on_SS.rpt``:
+func_off and scan_capture give the same figures except at the scan outputs
+of the vclk chains, where the worst setup slack is 179.5 ps at SS and
+332.1 ps at FF (``scan_out[1]``). In func_on it is ``scan_out[6]``, timed from
+the clamp-enable register through ``u_clamp/u_scan_and``, which is held open
+in the scan modes and constant in func_off. In scan_shift every port has a
+budget of 4,000 ps on a 10,000 ps period, and the least setup slack is
+5,634.8 ps (``out_data[30]`` at SS), with the hold slacks above. The worst
+egress path, from ``ports_func_on_SS.rpt``:
 
 .. code-block:: text
 
      0.0    0.0   clock vclk (rise edge)
-   636.2  636.2 ^ u_mvpp/out_error (mvpp)
-          636.2   data arrival time
+   691.3  691.3 ^ u_mvpp/out_data[30] (mvpp)
+          691.3   data arrival time
    841.7  841.7   clock vclk_registers (rise edge)
-   315.6 1157.3   clock network delay (ideal)
-   -25.0 1132.3   clock uncertainty
-  -420.0  712.3   output external delay
-           76.1   slack (MET)
-
-Failures on the way
-===================
-
-The first port check of func_on at SS failed hold at the ingress (-11.6 ps at
-``in_data[4]``) and the scan inputs (-20.2 ps). The top level gave the clock
-ports the neighbours' BUFx2 driver, which delayed the capture clock by 63.5 ps
-against the mean arrival that the model's session had measured without it.
-The clock ports now get no driver, as in the session, and both pass (51.9 and
-43.4 ps).
-
-The first func_off check failed because ``scan_out[6]`` has no arc. That is
-the design: the clamp enable is held at 1 in func_off, so the region's scan
-output is a constant 0. The check now accepts exactly that port in func_off.
-
-Read with ``|`` as divider but without changing the database, the sign-off SPEF
-left 1,001 nets unfound, all of them tree nets under clock gates whose slashes
-the tree builder escaped. The session now makes those names plain before it
-reads a SPEF with another divider, and stops if any net is not found. The
-first models had been read with the slash as divider, which matched those
-nets without a warning, and the func_on SS model built again gives the same
-clock insertion (256.9 to 358.1 ps) and mean arrival (315.6 ps).
-
-The fallback was tried once: a func_on SS model from the flow's own
-``6_final.spef``, whose divider is the slash, found every net and gave the
-same clock insertion, mean arrival and ``out_error`` arc as the model from the
-sign-off extraction (3 min 39 s on one core).
-
-==============================  ========================  ==========================
-check                           first run                 now
-==============================  ========================  ==========================
-ports, func_on SS, ingress      hold -11.6 ps             hold 51.9 ps
-hold
-ports, func_off SS, arcs        ``scan_out[6]`` missing   accepted as constant
-SPEF nets not found             1,001 (``|`` divider,     0
-                                names unchanged)
-==============================  ========================  ==========================
+   351.1 1192.8   clock network delay (ideal)
+   -25.0 1167.8   clock uncertainty
+  -420.0  747.8   output external delay
+           56.5   slack (MET)
 
 Bad inputs
 ==========
@@ -155,14 +129,18 @@ fails on it:
 
    FAIL clamp_cell       u_clamp/u_class9_and not found
    FAIL crossings        1 inputs on other supplies driven from VDD_SW without a clamp u_clamp/u_class1_and/A
-   FAIL signal_pins      110 pins compared by name, direction, layer and position; 1 differ {in_valid shapes {{M4 0 113704 84 113728}} against {{M4 0 112704 84 112728}}}
-   FAIL ingress          in  setup   41 ports, budget 340.0 ps, worst setup slack -284.2 ps at in_valid
+   FAIL signal_pins    110 pins compared by name, direction, layer and position; 1 differ {in_valid shapes {{M4 0 105160 84 105184}} against {{M4 0 104160 84 104184}}}; 0 not in the database
+   FAIL ingress          in  setup   41 ports, budget 340.0 ps, worst setup slack -302.6 ps at in_valid
 
 Not run
 =======
 
-No top-level route against the abstract, no flat timing of the netlist and
-SPEF in a chip, no DRC or LVS of the GDS beyond the sign-off run (whose routing,
-DRC and LVS items are open), and no simulation of the UPF. The supply states and
-the power-state table were read by no tool. The views of the new outline are
-not built yet, because its final database does not exist.
+The SDC of the other three modes was not read on the netlist. There was no
+top-level route against the abstract, no flat timing of the netlist and SPEF
+in a chip and no simulation of the UPF, and no tool read the supply states or
+the power-state table. The GDS has no check of its own beyond the sign-off run,
+whose routing, DRC and LVS items pass. Its DRC deck ran on 106 of the die's
+529 windows, and its LVS traced metal to the cells' pins without extracting
+devices. That run ends in SIGNOFF FAIL on ``ir`` (VSS 2.57% against 2.4%) and
+``clocks`` (9 of 13,303 register clock pins over 60 ps at TT), and the views
+carry both misses.
