@@ -60,8 +60,9 @@ S3     serious   A ``pm_rst_n`` pulse alone, with VDD_SW off,     The ``pm_iso``
 S4     serious   Buffers that repair and the clock tree add       New cells on region-internal nets join the      ``scripts/check_region_supply.tcl`` in CI on
                  between region flops get top-level names, sit    region's group and supply after every repair,   the placed database (run rtl-timing-5: 5,972
                  outside the fence on VDD and are fed by          tree and ECO step, and a netlist check holds    region nets, none with an unclamped VDD
-                 unclamped region nets.                           that clamps are the only VDD loads of region    load). The tree and ECO steps are not built
-                                                                  nets.                                           yet.
+                 unclamped region nets.                           that clamps are the only VDD loads of region    load), and on run 18's final database after
+                                                                  nets.                                           the tree and the routed ECO (6,274 region
+                                                                                                                  nets, none with an unclamped VDD load).
 S5     moderate  Settings sent during a field-end flush may       Both flush rows use the bank of the field's     Bench run ``test=settings``: settings inside
                  reach only the second flush row.                 last input row.                                 every field-end flush.
 S6     moderate  With 16-block rows a configuration beat after    Three setting banks, so a row's bank outlives   Bench run ``test=settings`` at W = 16 and 24,

@@ -95,6 +95,7 @@ if {[info exists ::env(CLOCK_LEAF_HPWL_UM)] && $::env(CLOCK_LEAF_HPWL_UM) ne ""}
 
 set ::clock_split_moved {}
 set copies 0
+set recentred 0
 foreach net [dict keys $long_leaves] {
   set driver NULL
   set sinks {}
@@ -116,7 +117,21 @@ foreach net [dict keys $long_leaves] {
     continue
   }
   set parts [clock_parts $sinks $span_limit]
+
+  # On the routed database a leaf buffer can stand far from a leaf that needs
+  # no split, after the legalizations of the repairs had moved it (run 18,
+  # 40 um from its nine registers, 77.4 ps at TT). There the buffer moves to
+  # its registers' centre.
   if {[llength $parts] < 2} {
+    if {[info exists ::clock_leaf_recentre] && $::clock_leaf_recentre} {
+      lassign [part_centre [lindex $parts 0] $master] centre_x centre_y
+      lassign [$buffer getLocation] buffer_x buffer_y
+      if {abs($buffer_x - $centre_x) + abs($buffer_y - $centre_y) > $span_limit / 3} {
+        $buffer setLocation $centre_x $centre_y
+        lappend ::clock_split_moved [$buffer getName]
+        incr recentred
+      }
+    }
     continue
   }
 
@@ -139,4 +154,4 @@ foreach net [dict keys $long_leaves] {
     }
   }
 }
-utl::info FLW 973 "Clock leaves: [dict size $long_leaves] over $::env(CLOCK_LEAF_SLEW_PS) ps or the span limit, $copies leaf buffers added."
+utl::info FLW 973 "Clock leaves: [dict size $long_leaves] over $::env(CLOCK_LEAF_SLEW_PS) ps or the span limit, $copies leaf buffers added, $recentred moved to their registers."

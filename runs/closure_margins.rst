@@ -113,3 +113,75 @@ The ECO's route ended clean after 29.6 minutes (35.7 GB peak), with no
 
 The ECO is therefore on in the flow (``SKIP_ROUTE_ECO`` = 0), and the
 database without it is kept as the variant ``r18base`` in the build folder.
+
+The first GDS of the ECO variant lost almost every wire: KLayout could not
+resolve the DEF's vias (``Invalid via name: VIA45``, 64 MB of such warnings),
+because the variant's technology files had been copied between build folders
+and pointed at another variant's LEF. A first sign-off run on it failed LVS
+with 90,909 of 91,064 nets open and was stopped. The GDS was streamed again
+from the same DEF with the technology files written afresh, and every result
+below is from that GDS.
+
+Sign-off
+========
+
+The whole sign-off ran on run 18's final database with 13 jobs (cores 0 to
+12) in 18 minutes, beside the power-cycle proof and the hand-off views::
+
+    SIGNOFF FAIL mvpp-final (not signed off): 26 passed; failed: ir, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==================  ============================  ============================
+check               run 13                        run 18
+==================  ============================  ============================
+setup (SS)          -39.8 ps, 27 endpoints        +8.0 ps
+hold (FF)           -7.7 ps, 19 endpoints         +3.2 ps
+data slew (SS)      56 pins, 0.3392 ns            none over 0.32 ns
+clock slew (TT)     34 pins, 106.1 ps             9 pins, 77.4 ps
+routing             17 of 22 items fail           pass
+DRC                 6 of 8 items fail             pass (106 of 529 windows)
+LVS                 11 shapes missing from GDS    pass
+drop VDD            2.29%                         2.06%
+drop VDD_SW         1.84%                         1.85%
+drop VSS            3.13%                         2.57%
+power               173.3 mW                      172.8 mW
+==================  ============================  ============================
+
+The worst setup path runs from the forward input-row buffer's select register
+``u_ib_fwd/above2_select[15]`` to ``u_median/position[213]`` through one
+placement buffer that drives 24 loads (``run18_worst_paths.txt``).
+
+The nine clock pins over the limit all hang on one leaf net of the smoothing's
+stage clock, ``clknet_3_0__leaf_u_smooth/stage_clock[6]``. Its registers span
+only 28.7 um (x 136.2 to 137.9 um, y 16.6 to 43.6 um), so the split left it
+whole, but its BUFx12 stands at x = 176.8 um, 40 um east of them. The repair
+after global routing legalized cells by up to 45.4 um, which is the likely
+origin of that distance. Moving a leaf buffer to its registers' centre when
+it stands far from them is the next fix in ``flow/clock_split.tcl``; it was
+not run.
+
+The ground drop now peaks at ``clkbuf_2_1_0_u_smooth/stage_clock[11]``
+(177.2, 85.3 um), just south of the fence's south-west corner, where the
+always-on M7 ground strap at x = 177.4 um ends below the fence. The drop there
+was not split by layer, so the fix is not yet known.
+
+The project's own checks passed on the final database: utilization 54.8%
+(zones 55.8%, 56.8%, 60.5% and 35.6%), SLVT 0%, region supply and clamps,
+the clock-tree structure and SRAM clock arrival (registers 359 to 471 ps at
+SS, SRAMs 28 to 65 ps ahead of the registers' mean), scan shift through all
+eight chains, and the power-cycle proof.
+
+Not run or not judged: DRC on the 423 windows that the deck's draw left out,
+a device-level LVS (ASAP7 has no deck), and the 77,063 DRC markers of the 18
+rules that stock blocks break too, which the sign-off command does not judge.
+
+Release run
+===========
+
+The release run (``signoff run signoff/mvpp.toml --release``) judged the same
+database with the open-item list of the two misses above, in 17 minutes::
+
+    SIGNOFF FAIL mvpp-final (not signed off): 27 passed; failed: ir, clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its record check compared the 18 main figures with ``runs/signoff.csv`` and
+passed them all. A release accepts no open item, so the two listed misses fail
+it.

@@ -1,6 +1,6 @@
-===================================================
+======================================================
 Runs 14 to 17: the router's patches and the routed ECO
-===================================================
+======================================================
 
 Runs 14 to 17 start from run 13's routed database (``5_2_route.odb``, flow
 and RTL as in run 13) and differ only in the fill stage, where the routed

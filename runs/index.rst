@@ -6,8 +6,10 @@ Every run is of the full design at the slow corner (SS, 0.63 V, 100 C) with
 the flow's constraints, on 8 threads. Up to run 10, timing is read after
 detailed placement with parasitics estimated from placement and ideal clocks,
 so hold is before the clock tree. Runs 11 and 12 read it after the step named,
-with the tree built; run 12's routed figures are the sign-off command's, from
-its own extraction. Overflow is global routing's, and the DRC count is the
+with the tree built; the routed figures of runs 12, 13 and 18 are the
+sign-off command's, from its own extraction, and those of runs 14 to 17 the
+flow's. Stages up to global routing run on 8 threads and the detailed router
+on 14 from run 13 on. Overflow is global routing's, and the DRC count is the
 detailed router's. Area is the standard-cell area without taps and fill.
 
 ============  ==========  ================  ==============  ==========  ==========  =========  ==========  =========  ===========  ==================================
@@ -45,6 +47,9 @@ rtl-timing-5  rtl-timing  detailed place    224.5 x 224.1   -20.2       -0.06   
                                                                                                                                    kept, 7c81edc
 17            eco         routed ECO,       224.5 x 222.5   -39.8       -0.332      -7.7       0           9,756      not read     ECO with neighbour nets and
                           stopped                                                                                                  DRT-1231 retry, 7c81edc
+18h           hold15      global route,     224.5 x 222.5   not read    not read    not read   0           not run    not read     run 18 with a 15 ps hold
+                          stopped                                                                                                  margin at global route
+18            main        GDS, routed ECO   224.5 x 222.5   +8.0        0.0         +3.2       0           0          12,630       488c8f2, 7c81edc
 ctsA          ctsA        clock tree        224.5 x 224.1   -83.7       not read    not read   not routed  not run    not read     probe on run 12
 ctsB          ctsB        clock tree        224.5 x 224.1   -95.7       not read    not read   not routed  not run    not read     probe on run 12
 names         names       synthesis         none            none        none        none       none        none       10,412       77aab9b with
@@ -80,6 +85,12 @@ Records:
   database.
 - ``closure_route.rst``: run 13 from synthesis to GDS, its converged route and
   its whole sign-off run.
+- ``closure_margins.rst``: run 18 from synthesis to GDS with the grid,
+  macro-gap, leaf-split and margin fixes, its routed ECO and its whole
+  sign-off run, with the picture ``routed_layout.png`` and the worst paths
+  in ``run18_worst_paths.txt``.
+- ``eco_route.rst``: runs 14 to 17, the router's patches that the fill
+  stage's extraction dropped, and the routed ECO's detailed routes.
 - ``rtl_timing.rst``: runs rtl-timing-1 to rtl-timing-5, the RTL changes that the placed
   timing called for, and the setup repair ahead of legalization. Variant
   ``rtl-timing`` ran on 4 threads (cores 11 to 14) beside variant ``main``. The
@@ -96,5 +107,3 @@ Run 3's timing was read with the constraints as corrected after it (see its
 record), since the flow's own copy had lost the crossing exceptions' ends.
 Runs 4 and 5 used the flow of 0b5be48 without its fence-rail rule (9bd2b61),
 with the RTL of 48f0a44 and f94add0.
-- ``eco_route.rst``: runs 14 to 17, the router's patches that the fill
-  stage's extraction dropped, and the routed ECO's detailed routes.

@@ -11,67 +11,97 @@ OpenROAD-flow-scripts.
 
 ![Routed layout of mvpp](runs/routed_layout.png)
 
-The picture shows the signal wiring of run 13 on M2 to M7 (RTL 7c81edc): the
-input-row memory pairs in the west, the median-row pairs in the middle, the
-fenced switched region with its six coarse-row memories in the north-east,
-and the median, smoothing and egress logic in the bands between them.
+The picture shows the signal wiring of run 18 on M2 to M7 (RTL 7c81edc, flow
+488c8f2): the input-row memory pairs in the west, the median-row pairs in the
+middle, the fenced switched region with its six coarse-row memories in the
+north-east, and the median, smoothing and egress logic in the bands between
+them.
 
-The block is not signed off. Run 13 took the frozen RTL through a converged
-detailed route to GDS at the locked outline, and the sign-off command judged
-it in all four modes at both corners. The whole sign-off run gave SIGNOFF FAIL: 20 checks
-passed, among them equivalence, the RTL comparison, crossings, the gate-level
-bench, the grid, power and every goal including the die area. Setup and hold,
-routing rules, DRC, LVS, clock slew, data slew and the ground drop stay open,
-each with its figure in `signoff/pending`; the RTL comparison failed only on
-its open-item row, written before the run, which passed and has been removed.
-Details are in `runs/closure_route.rst`.
+The block is not signed off. Run 18 took the frozen RTL from synthesis through
+a detailed route and a routed timing ECO, both converged to no violation, to
+GDS at the locked outline. Its whole sign-off run (488c8f2) gave SIGNOFF FAIL
+with 26 checks passed and two failed: the clock slew limit at 9 of 13,303
+register clock pins, and the ground drop of 2.57% against 2.4%. Setup and hold
+in all four modes, routing, DRC, LVS, data slew, the RTL comparison,
+equivalence, the gate-level bench and every goal pass. The release run
+(`--release`) refuses the two open items. Details are in
+`runs/closure_margins.rst`.
 
 ## Targets and results
 
-| target | specification | measured | run, commit |
+Figures are those of run 18 (flow 488c8f2, RTL 7c81edc) unless the row names
+another source.
+
+| target | specification | measured | source |
 |---|---|---|---|
-| clock | vclk 1.188 GHz (841.7 ps) at SS, 0.63 V, 100 C, 25 ps setup uncertainty, 5% OCV | setup WNS -39.8 ps, 27 endpoints, TNS -0.333 ns in func_on, func_off and scan_capture; scan_shift met | run 13, sign-off |
-| hold | 8 ps uncertainty, fast corner | WNS -7.7 ps at FF on 19 endpoints and -1.8 ps at TT on 2, every mode | run 13, sign-off |
-| throughput | a block row of both fields within 8,800 cycles | 7,688 cycles in the densest period with a field end | bench `workload`, 7c81edc |
-| latency | at most 30 cycles, fixed, same in both functional modes | 30 cycles in every run | bench, 7c81edc |
-| size | planned at the frozen RTL's count (specification, Planned size), at most 100,000 | 75,567 cells at synthesis; 88,417 logic cells in the final database | run 13 |
-| outline | die area 51,380 to 51,904 um2 | core 224.532 x 222.480 um, die 228.852 x 226.800 um (51,904 um2), goal passed | run 13, sign-off |
-| utilization | 53% of the area free of macros, every zone at or below 65% | 54.6%; zones 55.5%, 54.7%, 63.5% and 35.6% (region) | run 13, `scripts/check_utilization.tcl` |
-| Vt mix | SLVT at most 25% of cells | 0% (LVT 28,460, RVT 59,957) | run 13 |
-| layers | signals on M1 to M7, M8 and M9 for power | no signal shape above M7 | run 13 |
-| routing | clean | the router ended at 4 violations at the stacked coarse-row SRAMs; the sign-off counts 17 of 22 rule items, mostly minimum area and corner spacing | run 13, sign-off |
-| DRC, LVS | no class of error beyond a stock block's | DRC 6 of 8 items fail (V1 enclosure 36,501, corner spacing); LVS: 11 database shapes missing from the GDS | run 13, sign-off |
-| clock tree | built from a plan, skew and insertion within budget | builder's own clustering (two probes of larger clusters were worse, `runs/clock_clusters.rst`); 34 register clock pins over 60 ps at TT (106.1 ps); egress port skew 53.8 ps against 42.1 ps | run 13, sign-off |
-| scan | full scan, eight chains | 13,303 scan flops on eight chains, each shifted in simulation of the final netlist, test protocol asserted | run 13, `scripts/scan_shift.py` |
-| testbench | self-checking against the model | 15 of 15 items on the RTL and 22 of 22 in the gate-level simulation of the final netlist | run 13, sign-off |
-| mutants | the sign-off command's bars | passed | run 13, sign-off |
-| coverage | 90% of lines and branches | passed (100% of lines, 98.9% of branches at freeze) | run 13, sign-off |
-| IR drop | at most 2.4% static | VDD 2.29%, VDD_SW 1.84%; VSS 3.13% beside the fence's south-west corner | run 13, sign-off |
-| power-cycle proof | four-state netlist simulation across a VDD_SW cut | passes on the final netlist: nothing unknown past the clamps, every output as the model gives it | run 13, `scripts/power_cycle.py` |
-| power | reported | 173.3 mW on the workload | run 13, sign-off |
-| sign-off | SIGNOFF PASS in every mode | SIGNOFF FAIL: open routing, ir, drc, lvs, slack, clocks, electrical | run 13, sign-off |
+| clock | vclk 1.188 GHz (841.7 ps) at SS, 0.63 V, 100 C, 25 ps setup uncertainty, 5% OCV | setup WNS +8.0 ps in every mode (worst `u_ib_fwd/above2_select[15]` to `u_median/position[213]`, `runs/run18_worst_paths.txt`) | sign-off |
+| hold | 8 ps uncertainty, fast corner | WNS +3.2 ps at FF in every mode | sign-off |
+| throughput | a block row of both fields within 8,800 cycles | 7,688 cycles in the densest period with a field end | sign-off bench |
+| latency | at most 30 cycles, fixed, same in both functional modes | 30 cycles in every run | sign-off bench |
+| size | planned at the frozen RTL's count (specification, Planned size), at most 100,000 | 75,567 cells at synthesis; 89,627 logic cells in the final database | sign-off, `scripts/check_vt_share.tcl` |
+| outline | die area 51,380 to 51,904 um2 | core 224.532 x 222.480 um, die 228.852 x 226.800 um (51,904 um2), goal passed | sign-off |
+| utilization | 53% of the area free of macros, every zone at or below 65% | 54.8%; zones 55.8%, 56.8%, 60.5% and 35.6% (region) | `scripts/check_utilization.tcl` |
+| Vt mix | SLVT at most 25% of cells | 0% (LVT 29,092, RVT 60,535) | `scripts/check_vt_share.tcl` |
+| layers | signals on M1 to M7, M8 and M9 for power | no signal shape above M7 | sign-off |
+| routing | clean | router and ECO route at 0 violations; routing check passed | flow, sign-off |
+| DRC, LVS | no class of error beyond a stock block's | both pass (DRC on 106 of 529 windows; LVS traces metal to the cells' pins, since ASAP7 has no LVS deck) | sign-off |
+| data slew | 0.32 ns at SS | no pin over the limit | sign-off |
+| clock tree | built from a plan, skew and insertion within budget | tree builder's own clustering with long leaves split; register arrival 359 to 471 ps at SS (spread 112 ps); 9 register clock pins over 60 ps at TT (77.4 ps), **open**; no skew or insertion budget derived yet | sign-off, `scripts/check_clock_tree.tcl` |
+| scan | full scan, eight chains | 13,303 scan flops on eight chains, each shifted in simulation of the final netlist, test protocol asserted | `scripts/scan_shift.py` |
+| testbench | self-checking against the model | 15 of 15 items on the RTL and 22 of 22 in the gate-level simulation of the final netlist | sign-off |
+| mutants | the sign-off command's bars | passed | sign-off |
+| coverage | 90% of lines and branches | passed | sign-off |
+| IR drop | at most 2.4% static | VDD 2.06%, VDD_SW 1.85%; VSS 2.57% south of the fence's south-west corner, **open** | sign-off |
+| power-cycle proof | four-state netlist simulation across a VDD_SW cut | passes on the final netlist: nothing unknown past the clamps, every output as the model gives it | `scripts/power_cycle.py` |
+| power | reported | 172.8 mW on the workload | sign-off |
+| sign-off | SIGNOFF PASS in every mode | SIGNOFF FAIL: open ir and clocks | sign-off |
+| release | `signoff run --release` | see Release below | release run |
 
 ## Status
 
 Closed: the specification, interface, design review, reference model, the
 frozen RTL and its testbench, mutants and coverage; the constraints of all
 four modes with the test protocol of `scan_en` and `scan_mode` asserted in
-the scan simulation; the locked outline; a power grid that meets the drop on
-VDD and VDD_SW; a detailed route that converges to four violations; the
-RTL comparison, equivalence, crossings and the gate-level bench on the final
-netlist; the power-cycle proof, scan shift, region supply, SLVT and zone
-checks on the final database; and the hand-off views (`make handoff`, all
-checks passed on run 13's database).
+the scan simulation; the locked outline; setup and hold at sign-off in all
+four modes; data slew; a detailed route and a routed ECO that converge to no
+violation, with routing rules, DRC and LVS passing; the drop on VDD and
+VDD_SW; the RTL comparison, equivalence, crossings and the gate-level bench on
+the final netlist; the power-cycle proof, scan shift, region supply, SLVT and
+zone checks on the final database; and the hand-off views (`make handoff`,
+every check passed on run 18's database).
 
-Open, each with its figure in `signoff/pending`: setup (-39.8 ps) and hold
-(-7.7 ps), data slew (56 pins) and clock slew (34 pins), routing rules that
-the router does not count (minimum area and corner spacing), DRC and the 11
-shapes missing from the GDS, the ground drop of 3.13%, and the four router
-violations at the stacked coarse-row SRAMs, which need a gap between them in
-the floorplan. The timing ECO on the routed database (`flow/eco.tcl`)
-repaired setup, hold and slew on its own extraction, but its detailed route
-of the touched nets went wrong and is switched off. The block is therefore
-not signed off, and no release has been made.
+Open, each with its figure, cause and attempts in `signoff/pending`:
+
+| item | run 18 | cause | attempts |
+|---|---|---|---|
+| clock slew | 9 register clock pins over 60 ps at TT, worst 77.4 ps | one leaf buffer of the smoothing's stage clock stands 40 um from its nine registers after legalization | runs 13, 15, 18 |
+| ground drop | VSS 2.57% against 2.4% | peak just south of the fence's south-west corner, beside the always-on M7 straps that end at the fence | runs 12, 13, 18 |
+
+The clock tree is still the tree builder's. A tree built from a plan, with
+skew and insertion budgets derived in the specification and checked by the
+project's clock script, has not been done, and the 20-minute aim for CI has
+not been measured against.
+
+## Hand-off
+
+`make handoff` builds every view from the final database into
+`build/handoff/` without running a flow stage (integration notes, section
+Views): the GDS, the abstract LEF with VDD, VDD_SW and VSS on M9, Liberty for
+func_on, func_off, scan_shift and scan_capture at SS and FF, the final
+netlist with and without supply pins, SPEF at both corners, the SDC of each
+mode and the UPF (`flow/mvpp.upf`). `doc/integration.rst` describes the block
+for chip integration, and `runs/handoff.rst` records the views' checks on
+run 18.
+
+## Release
+
+The release run, `signoff run signoff/mvpp.toml --release`, judged run 18's
+final database with the tree of commit 488c8f2, which built it. Its verdict
+was SIGNOFF FAIL: 27 checks passed, the comparison of the main figures with
+`runs/signoff.csv` among them, and the release refused the two open items,
+ir and clocks. Version 1.0 is therefore a hand-off of a block that is not
+signed off, with the two misses above, and the tag `v1.0` marks the commit
+that records it.
 
 ## Tools
 
