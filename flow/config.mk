@@ -129,4 +129,6 @@ export ECO_ROUNDS             ?= 1
 export ECO_HOLD_MARGIN_PS     ?= 5
 export CLOCK_LEAF_SLEW_PS     ?= 55
 export CLOCK_LEAF_SPAN_UM     ?= 30
+# leaf buffers far from their registers move to them in the ECO (clock_split.tcl)
+export CLOCK_LEAF_RECENTRE    ?= 0
 export SKIP_ROUTE_ECO         ?= 0

@@ -66,7 +66,7 @@ proc eco_round {round} {
   # repair
   global_route -start_incremental
   set ::clock_split_moved {}
-  set ::clock_leaf_recentre 1
+  set ::clock_leaf_recentre $::env(CLOCK_LEAF_RECENTRE)
   if {$round == 1} {
     source $::env(FLOW_DIR)/clock_split.tcl
   }
