@@ -174,6 +174,27 @@ Not run or not judged: DRC on the 423 windows that the deck's draw left out,
 a device-level LVS (ASAP7 has no deck), and the 77,063 DRC markers of the 18
 rules that stock blocks break too, which the sign-off command does not judge.
 
+Run 19: the far leaf buffer moved in the ECO
+============================================
+
+Run 19 repeated run 18's routed ECO on the same routed database with
+``CLOCK_LEAF_RECENTRE`` = 1, so that the clock split moves a leaf buffer to
+its registers' centre when it stands more than 10 um from it::
+
+    [INFO FLW-0973] Clock leaves: 1 over 55 ps or the span limit, 0 leaf buffers added, 1 moved to their registers.
+
+The repair was otherwise the same, 563 nets lost their wires, and the ECO's
+route ended clean in 22.4 minutes (1,841 violations after the first
+iteration). The extraction after it read::
+
+    [INFO FLW-0971] after ECO round 1: setup WNS 8.0 ps, TNS 0.000 ns, hold WNS -6.4 ps, 0 slew and 0 capacitance violations
+
+The hold repair ran on the parasitics of the old wires, before the moved
+buffer's nets were routed again, so it did not see the new clock arrival of
+that leaf's registers. A second ECO round on the new extraction would repair
+it, at another half hour of routing. Run 19 was not signed off, and the move
+stays off in the flow (``CLOCK_LEAF_RECENTRE`` = 0), which rebuilds run 18.
+
 Release run
 ===========
 

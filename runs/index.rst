@@ -7,8 +7,8 @@ the flow's constraints, on 8 threads. Up to run 10, timing is read after
 detailed placement with parasitics estimated from placement and ideal clocks,
 so hold is before the clock tree. Runs 11 and 12 read it after the step named,
 with the tree built; the routed figures of runs 12, 13 and 18 are the
-sign-off command's, from its own extraction, and those of runs 14 to 17 the
-flow's. Stages up to global routing run on 8 threads and the detailed router
+sign-off command's, from its own extraction, and those of runs 14 to 17 and
+19 the flow's. Stages up to global routing run on 8 threads and the detailed router
 on 14 from run 13 on. Overflow is global routing's, and the DRC count is the
 detailed router's. Area is the standard-cell area without taps and fill.
 
@@ -50,6 +50,8 @@ rtl-timing-5  rtl-timing  detailed place    224.5 x 224.1   -20.2       -0.06   
 18h           hold15      global route,     224.5 x 222.5   not read    not read    not read   0           not run    not read     run 18 with a 15 ps hold
                           stopped                                                                                                  margin at global route
 18            main        GDS, routed ECO   224.5 x 222.5   +8.0        0.0         +3.2       0           0          12,630       488c8f2, 7c81edc
+19            eco2        routed ECO        224.5 x 222.5   +8.0        0.0         -6.4       0           0          not read     run 18's ECO with the far leaf
+                                                                                                                                   buffer moved, flow figures
 ctsA          ctsA        clock tree        224.5 x 224.1   -83.7       not read    not read   not routed  not run    not read     probe on run 12
 ctsB          ctsB        clock tree        224.5 x 224.1   -95.7       not read    not read   not routed  not run    not read     probe on run 12
 names         names       synthesis         none            none        none        none       none        none       10,412       77aab9b with

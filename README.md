@@ -74,7 +74,7 @@ Open, each with its figure, cause and attempts in `signoff/pending`:
 
 | item | run 18 | cause | attempts |
 |---|---|---|---|
-| clock slew | 9 register clock pins over 60 ps at TT, worst 77.4 ps | one leaf buffer of the smoothing's stage clock stands 40 um from its nine registers after legalization | runs 13, 15, 18 |
+| clock slew | 9 register clock pins over 60 ps at TT, worst 77.4 ps | one leaf buffer of the smoothing's stage clock stands 40 um from its nine registers after legalization; moving it in the ECO (run 19) left hold at -6.4 ps without a second ECO round | runs 13, 15, 18, 19 |
 | ground drop | VSS 2.57% against 2.4% | peak just south of the fence's south-west corner, beside the always-on M7 straps that end at the fence | runs 12, 13, 18 |
 
 The clock tree is still the tree builder's. A tree built from a plan, with
