@@ -161,8 +161,14 @@ not run.
 
 The ground drop now peaks at ``clkbuf_2_1_0_u_smooth/stage_clock[11]``
 (177.2, 85.3 um), just south of the fence's south-west corner, where the
-always-on M7 ground strap at x = 177.4 um ends below the fence. The drop there
-was not split by layer, so the fix is not yet known.
+always-on M7 ground strap at x = 177.4 um ends below the fence. The release
+run's VSS map (``ir/VSS.voltage.csv``, cell pins on M1) shows the drop along
+x = 177 um rising from 10.8 mV at y = 45 um to 17.0 mV at y = 55 um and 18.0 mV
+at y = 85 um, and falling to 12.9 mV at y = 90 um. Eastward along y = 85 um it
+falls to 13.9 mV within 5 um. The peak therefore sits on the west edge of the
+east column's south part, around the smoothing unit's stage-clock buffers, and
+not over the fence. The drop was not split by layer, so its fix is not yet
+known.
 
 The project's own checks passed on the final database: utilization 54.8%
 (zones 55.8%, 56.8%, 60.5% and 35.6%), SLVT 0%, region supply and clamps,

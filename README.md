@@ -126,6 +126,9 @@ the flow through placement and fails on an unconstrained endpoint, a constraint
 that matches nothing, an illegal placement or macro, or a supply pin off its
 grid, and holds the placed design to the floorplan and scan targets.
 
+On this machine (15 cores) CI took 10 minutes from a clean clone of a95253b
+with an empty HOME.
+
 | target | what it runs | results |
 |---|---|---|
 | `make test` | `signoff run --only lock,design,bench,coverage,mutants`, then the four-state reset check | `build/signoff/test`, `build/own_checks/reset` |
