@@ -15,7 +15,7 @@ PLACED = $(FLOW_RESULTS)/3_place.odb
 FINAL = $(FLOW_RESULTS)/6_final.odb
 SIGNOFF_FINAL = $(SIGNOFF_WORK)/mvpp-final
 
-.PHONY: test validate ci ci-flow early placed signoff own-checks power-cycle reset-xcheck scan-shift own-checks-bad-inputs \
+.PHONY: test validate ci ci-flow early placed signoff own-checks power-cycle reset-xcheck scan-shift own-checks-bad-inputs clock-paths \
         own-checks-bad-layouts drop-map
 
 test: validate
@@ -100,3 +100,10 @@ drop-map: flow-final-exists
 	  DROP_POWER=$(abspath $(DROP_POWER)) DROP_SOURCES=$(abspath $(DROP_OUT))/sources.txt \
 	  DROP_OUT=$(abspath $(DROP_OUT)) taskset -c $(FLOW_CPUS) \
 	  openroad -no_init -no_splash -gui -exit scripts/grid_drop_map.tcl
+
+# where vclk's register arrivals build up, by cell, with the balance pads
+# taken out (a design aid); CLOCK_PARASITICS=global_route for a 5_1_grt layout
+CLOCK_PATHS_LAYOUT ?= 6_final
+clock-paths:
+	FLOW_RESULTS=$(FLOW_RESULTS) LAYOUT=$(CLOCK_PATHS_LAYOUT) $(FLOW_MAKE) run \
+	  RUN_SCRIPT=$(CURDIR)/scripts/clock_paths.tcl RUN_LOG_NAME_STEM=clock_paths_$(CLOCK_PATHS_LAYOUT)

@@ -610,7 +610,13 @@ its highest node, and then each leaf by what remains, on the tree step's
 estimate. Routing spreads the leaves again, so the routed ECO's first round
 repeats the balance on the routed extraction: each leaf gains or loses whole
 BUFx4 ahead of it towards the latest arrival that every leaf can reach by
-losing the chain of pads directly ahead of it.
+losing the chain of pads directly ahead of it. The pads that the tree step
+put ahead of whole branches stay, although routing the nets above the leaves
+on M6 and M7 shortens the long gated branches more than the tree step's
+estimate, with every clock wire on M5, foresaw. Balancing those branches
+again on the routed extraction as well (``CLOCK_ECO_BALANCE = 2``) set the
+target 40 ps earlier in run 25, but its hold repair and route failed, so the
+flow keeps the leaves' step alone (run records, Runs 24 and 25).
 
 After the tree, a leaf net whose registers span more than 60 um
 (half-perimeter), or whose estimated slew at a register exceeds 55 ps at

@@ -42,6 +42,7 @@ set ::plan_fanout [expr {[info exists ::env(CLOCK_PLAN_FANOUT)] ? $::env(CLOCK_P
 set ::plan_tap_leaves [expr {[info exists ::env(CLOCK_PLAN_TAP_LEAVES)] ? $::env(CLOCK_PLAN_TAP_LEAVES) : 1}]
 set ::plan_gate_cell [expr {[info exists ::env(CLOCK_PLAN_GATE_CELL)] ? $::env(CLOCK_PLAN_GATE_CELL) : "ICGx8DC_ASAP7_75t_L"}]
 set ::plan_gate_lift [expr {[info exists ::env(CLOCK_PLAN_GATE_LIFT)] ? $::env(CLOCK_PLAN_GATE_LIFT) : 0}]
+set ::plan_eco_balance [expr {[info exists ::env(CLOCK_ECO_BALANCE)] ? $::env(CLOCK_ECO_BALANCE) : 1}]
 set ::plan_macro_ahead [expr {[info exists ::env(CLOCK_PLAN_MACRO_AHEAD_PS)] ? $::env(CLOCK_PLAN_MACRO_AHEAD_PS) : 85.0}]
 set ::plan_gate_move [expr {[info exists ::env(CLOCK_PLAN_GATE_MOVE)] ? $::env(CLOCK_PLAN_GATE_MOVE) : 1}]
 set ::plan_pad_cell [expr {[info exists ::env(CLOCK_PLAN_PAD_CELL)] ? $::env(CLOCK_PLAN_PAD_CELL) : "BUFx4_ASAP7_75t_L"}]
@@ -753,6 +754,19 @@ proc plan_rebalance {port_name} {
   } else {
     set pad_delay [lindex [lsort -real $delays] [expr {[llength $delays] / 2}]]
   }
+  # CLOCK_ECO_BALANCE = 2 also pads the nodes above the leaves again
+  # (plan_repad_branches below); 1 changes the leaves' own pads only.
+  set ::plan_shift [dict create]
+  set branch_removed 0
+  if {$::plan_eco_balance >= 2} {
+    set branch_removed [plan_repad_branches $nodes $arrivals $pad_delay]
+    set nodes [plan_tree_below $net]
+    set shifted [dict create]
+    dict for {inst time} $arrivals {
+      dict set shifted $inst [expr {$time - [plan_shift_of $inst] * $pad_delay}]
+    }
+    set arrivals $shifted
+  }
   set chains [dict create]
   set target ""
   dict for {inst time} $arrivals {
@@ -786,9 +800,11 @@ proc plan_rebalance {port_name} {
     }
   }
   set values [dict values $arrivals]
-  utl::info FLW 990 [format "Planned tree of %s on the routed extraction: leaf arrivals %.1f to %.1f ps at the slow corner,\
+  utl::info FLW 990 [format "Planned tree of %s on the routed extraction: leaf arrivals %.1f to %.1f ps at the slow corner%s,\
     target %.1f ps, pad delay %.1f ps; %d pads added, %d removed." $port_name \
-    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $target $pad_delay $added $removed]
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+    [expr {$::plan_eco_balance >= 2 ? " after the branches were padded again ($branch_removed fewer pads above the leaves)" : ""}] \
+    $target $pad_delay $added $removed]
 
   # The SRAMs' own clock buffers hang on nets above the leaves and take none
   # of the leaves' pads, so an SRAM may now arrive too far ahead of the
@@ -799,6 +815,7 @@ proc plan_rebalance {port_name} {
   # midway figures) gets whole pads ahead of its buffer.
   set macro_pads 0
   set macro_seen 0
+  set ahead_min ""
   dict for {inst node} $nodes {
     if {![string match macro_clock_buffer_* [$inst getName]]} {
       continue
@@ -816,7 +833,11 @@ proc plan_rebalance {port_name} {
     if {$time == ""} {
       utl::error FLW 992 "$clock_pin has no propagated arrival at the slow corner."
     }
+    set time [expr {$time - [plan_shift_of $inst] * $pad_delay}]
     incr macro_seen
+    if {$ahead_min == "" || $target - $time < $ahead_min} {
+      set ahead_min [expr {$target - $time}]
+    }
     set ahead [expr {$target - $time}]
     if {$ahead > $::plan_macro_ahead} {
       set count [expr {int(ceil(($ahead - $::plan_macro_ahead) / $pad_delay))}]
@@ -825,6 +846,162 @@ proc plan_rebalance {port_name} {
       utl::info FLW 993 [format "%s at %.1f ps, %.1f ps ahead of the target: %d pads." $clock_pin $time $ahead $count]
     }
   }
-  utl::info FLW 994 "Planned tree of $port_name on the routed extraction: $macro_seen SRAM clock buffers,\
-    $macro_pads pads ahead of them (bound $::plan_macro_ahead ps ahead of the target)."
+  set latest [expr {$ahead_min == "" ? "" : [format ", the latest %.1f ps ahead of the target" $ahead_min]}]
+  utl::info FLW 994 [format "Planned tree of %s on the routed extraction: %d SRAM clock buffers%s,\
+    %d pads ahead of them (bound %.1f ps ahead of the target)." $port_name $macro_seen $latest $macro_pads $::plan_macro_ahead]
+}
+
+# Pads above the leaves, balanced again on the routed extraction
+# The tree step pads whole branches on placement estimates with clock wires
+# on M5, while the router puts the nets above the leaves on M6 and M7. Run 24
+# (global routing) had the gated branches' own latency, pads taken out, up to
+# 362.8 ps and the others' up to 324.6 ps, but the registers at 344.1 to
+# 407.9 ps: the branch pads, shared by early and late leaves, hold the latest
+# leaves late. The tree step's balance is therefore repeated on the routed
+# extraction for the nodes above the leaves, from each leaf's own latency
+# (its arrival less every pad above it): towards the latest own latency,
+# bottom up the smallest gap below each node, top down whole pads ahead of
+# each node for what its parents did not take. Each node's chain of pads is
+# cut or lengthened to that count. The leaves' step then balances the leaves
+# towards the target that every leaf can reach. ::plan_shift records, for
+# each node, the pads taken off above it (negative where pads were added).
+proc plan_shift_of {inst} {
+  if {[dict exists $::plan_shift $inst]} {
+    return [dict get $::plan_shift $inst]
+  }
+  return 0
+}
+
+proc plan_is_pad {inst} {
+  return [string match clkplan_*pad_* [$inst getName]]
+}
+
+# a node's children, through the pads below it
+proc plan_real_children {nodes inst} {
+  set children {}
+  foreach child [dict get $nodes $inst children] {
+    if {[plan_is_pad $child]} {
+      set children [concat $children [plan_real_children $nodes $child]]
+    } else {
+      lappend children $child
+    }
+  }
+  return $children
+}
+
+proc plan_repad_branches {nodes arrivals pad_delay} {
+  set parent [dict create]
+  dict for {inst node} $nodes {
+    foreach child [dict get $node children] {
+      dict set parent $child $inst
+    }
+  }
+  # pads above each node, from the roots down
+  set above [dict create]
+  set queue {}
+  dict for {inst node} $nodes {
+    if {![dict exists $parent $inst]} {
+      lappend queue $inst
+      dict set above $inst 0
+    }
+  }
+  set roots {}
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue inst]
+    set count [expr {[dict get $above $inst] + ([plan_is_pad $inst] ? 1 : 0)}]
+    if {![plan_is_pad $inst]} {
+      set up $inst
+      while {[dict exists $parent $up] && ($up == $inst || [plan_is_pad $up])} {
+        set up [dict get $parent $up]
+      }
+      if {$up == $inst || [plan_is_pad $up]} {
+        lappend roots $inst
+      }
+    }
+    foreach child [dict get $nodes $inst children] {
+      dict set above $child $count
+      lappend queue $child
+    }
+  }
+  # the nodes that are not pads, parents first
+  set order {}
+  set queue $roots
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue inst]
+    lappend order $inst
+    set queue [concat $queue [plan_real_children $nodes $inst]]
+  }
+  # own latency of each leaf, and the target
+  set target ""
+  set gaps [dict create]
+  dict for {inst time} $arrivals {
+    set own [expr {$time - [dict get $above $inst] * $pad_delay}]
+    dict set gaps $inst $own
+    if {$target == "" || $own > $target} {
+      set target $own
+    }
+  }
+  dict for {inst own} $gaps {
+    dict set gaps $inst [expr {$target - $own}]
+  }
+  # the smallest gap below each node, bottom up
+  foreach inst [lreverse $order] {
+    set values {}
+    if {[dict exists $gaps $inst]} {
+      lappend values [dict get $gaps $inst]
+    }
+    foreach child [plan_real_children $nodes $inst] {
+      if {[dict exists $gaps $child]} {
+        lappend values [dict get $gaps $child]
+      }
+    }
+    if {[llength $values] > 0} {
+      dict set gaps $inst [tcl::mathfunc::min {*}$values]
+    }
+  }
+  # top down: the pads ahead of each node above the leaves
+  set added 0
+  set removed 0
+  set taken [dict create]
+  foreach inst $order {
+    set up 0
+    set shift 0
+    if {[dict exists $parent $inst]} {
+      set node_parent [dict get $parent $inst]
+      while {[plan_is_pad $node_parent] && [dict exists $parent $node_parent]} {
+        set node_parent [dict get $parent $node_parent]
+      }
+      if {[dict exists $taken $node_parent]} {
+        set up [dict get $taken $node_parent]
+        set shift [plan_shift_of $node_parent]
+      }
+    }
+    set input [dict get $nodes $inst input]
+    set chain [plan_leaf_chain $input]
+    set have [llength $chain]
+    set want $have
+    if {![dict exists $arrivals $inst] && [dict exists $gaps $inst]} {
+      set want [expr {max(0, int(floor(([dict get $gaps $inst] - $up * $pad_delay) / $pad_delay)))}]
+      if {$want < $have} {
+        for {set i 0} {$i < $have - $want} {incr i} {
+          set pad [lindex $chain $i]
+          set in_net [[$pad findITerm A] getNet]
+          set out_net [[$pad findITerm Y] getNet]
+          $input disconnect
+          odb::dbInst_destroy $pad
+          odb::dbNet_destroy $out_net
+          $input connect $in_net
+          incr removed
+        }
+      } elseif {$want > $have} {
+        plan_pad $inst $input [expr {$want - $have}] $::plan_pad_cell clkplan_eco_pad
+        incr added [expr {$want - $have}]
+      }
+    }
+    dict set taken $inst [expr {$up + $want}]
+    dict set ::plan_shift $inst [expr {$shift + $have - $want}]
+  }
+  utl::info FLW 995 [format "Planned tree on the routed extraction: latest own latency %.1f ps (pads taken out);\
+    above the leaves %d pads taken off and %d added." $target $removed $added]
+  return [expr {$removed - $added}]
 }

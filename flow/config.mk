@@ -142,10 +142,14 @@ export ECO_ROUTE_ITERATIONS   ?= 12
 # repairs still see its old wires, so a second round repairs on the new ones.
 export ECO_ROUNDS             ?= 2
 export ECO_HOLD_MARGIN_PS     ?= 5
+# routes again after DRT-1231 (a pin without access point), each on a new pin
+export ECO_ROUTE_RETRIES      ?= 4
 export CLOCK_LEAF_SLEW_PS     ?= 55
 export CLOCK_LEAF_SPAN_UM     ?= 30
 export CLOCK_LEAF_RECENTRE    ?= 1
-# The planned tree's leaves are balanced again on the routed extraction in
-# the first round (clock_plan.tcl, plan_rebalance).
+# The planned tree is balanced again on the routed extraction in the first
+# round (clock_plan.tcl, plan_rebalance): 1 changes the leaves' pads only,
+# 2 pads the nodes above the leaves again first (run 25, whose ECO route
+# failed after the hold repair that the new tree needed; kept at 1).
 export CLOCK_ECO_BALANCE      ?= 1
 export SKIP_ROUTE_ECO         ?= 0

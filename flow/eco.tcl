@@ -191,16 +191,26 @@ proc eco_round {round} {
   }
   # A pin that still loses its access stops the router with DRT-1231, whose
   # error names only the message, so the pin is read from the stage's log.
-  # Its cell's nets lose their wires and the route runs once more.
-  if {[catch {detailed_route {*}$route_args} message]} {
+  # Its cell's nets lose their wires and the route runs once more, up to
+  # ECO_ROUTE_RETRIES times (run 25 met a second such pin in the retry).
+  set retries [expr {[info exists ::env(ECO_ROUTE_RETRIES)] ? $::env(ECO_ROUTE_RETRIES) : 4}]
+  set seen_pins {}
+  for {set attempt 0} {1} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} message]} {
+      break
+    }
     set log [open $::env(LOG_DIR)/5_3_fillcell.tmp.log]
     set text [read $log]
     close $log
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $text]
-    if {$message != "DRT-1231" || $pins == {}} {
+    if {$message != "DRT-1231" || $pins == {} || $attempt >= $retries} {
       error $message
     }
     set inst_name [lindex $pins end]
+    if {$inst_name in $seen_pins} {
+      error "$message again on $inst_name after its nets were routed again"
+    }
+    lappend seen_pins $inst_name
     set inst [$block findInst $inst_name]
     if {$inst == "NULL"} {
       set inst [$block findInst [string map {\\ {}} $inst_name]]
@@ -208,14 +218,13 @@ proc eco_round {round} {
     if {$inst == "NULL"} {
       error "$message on $inst_name, which is not in the database"
     }
-    utl::warn FLW 975 "ECO round $round: DRT-1231 on $inst_name, its nets are routed again."
+    utl::warn FLW 975 "ECO round $round: DRT-1231 on $inst_name, its nets are routed again (retry [expr {$attempt + 1}] of $retries)."
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    detailed_route {*}$route_args
   }
 
   eco_parasitics round$round

@@ -65,7 +65,14 @@ rtl-timing-5  rtl-timing  detailed place    224.5 x 224.1   -20.2       -0.06   
 23a           main        global route,     224.5 x 222.5   not read    not read    not read   0           not run    not read     run 22's flow (5d11ea3) rebuilt
                           stopped                                                                                                  from synthesis, 7c81edc
 23            r23         detailed route,   224.5 x 222.5   not read    not read    not read   0           0          not read     run 23a's placement, upper clock
-                          ECO running                                                                                              nets on M6 to M7, 7c81edc
+                          ECO stopped                                                                                              nets on M6 to M7; rebuilt as
+                                                                                                                                   run 24, c5577b5, 7c81edc
+24            main        routed ECO,       224.5 x 222.5   +7.7        0.0         +0.7       0           366        not read     run 23's flow (c5577b5) rebuilt
+                          cleanup route                                                                                            from synthesis; ECO figures on
+                          running                                                                                                  the flow's extraction, 7c81edc
+25            r25         routed ECO,       224.5 x 222.5   not read    not read    not read   0           not run    not read     run 24's route, branches
+                          failed                                                                                                   balanced again in the ECO
+                                                                                                                                   (DRT-1231), 7c81edc
 p10           r23         clock tree        224.5 x 222.5   not read    not read    not read   not routed  not run    not read     gate lift 1 on run 22's
                           (probe)                                                                                                  placement, see record
 p1 to p9      plan        clock tree        224.5 x 222.5   not read    not read    not read   not routed  not run    not read     tree probes on run 21's
@@ -127,8 +134,13 @@ Records:
   global routing with run 22's figures; probe p10, clock gates one level
   higher (later leaves, not kept); run 23, the planned tree's upper nets on
   M6 and M7 (latest register 44.6 ps earlier at global routing) and pads
-  ahead of early SRAMs, routed to 0 violations, its ECO and sign-off not yet
-  read.
+  ahead of early SRAMs, routed to 0 violations; its ECO was stopped with the
+  machine, and run 24 built it again.
+- ``clock_balance.rst``: run 24, run 23's flow rebuilt from synthesis to GDS
+  with run 23's figures, and its sign-off; where its tree's latest arrival
+  comes from (``make clock-paths``); run 25, the branches balanced again in
+  the routed ECO (target 356.0 ps against 395.9 ps in late arrivals), whose
+  ECO route failed on DRT-1231.
 - ``eco_route.rst``: runs 14 to 17, the router's patches that the fill
   stage's extraction dropped, and the routed ECO's detailed routes.
 - ``rtl_timing.rst``: runs rtl-timing-1 to rtl-timing-5, the RTL changes that the placed

@@ -32,15 +32,21 @@ Details are in `runs/clock_plan.rst`; run 21, the last release, is in
 `runs/closure_grid.rst`.
 
 The flow of this commit is no longer run 22's: the planned tree's nets that
-drive no register are routed on M6 and M7, and the routed ECO pads SRAMs
-that arrive more than 85 ps ahead of the leaves. Run 23 built it on a
-rebuild of run 22's placement (run 23a, which reproduced run 22's figures to
-global routing): at global routing its latest register arrives at 407.9 ps
-at SS against 452.5 ps for the same tree from M4, and its detailed route
-converged to 0 violations. Its routed ECO, GDS and sign-off have not been
-read, so the figures below stay run 22's, built by the flow of 5d11ea3, and
-`make signoff` from this commit runs a flow whose sign-off is still open
-(`runs/clock_layers.rst`).
+drive no register are routed on M6 and M7, the routed ECO pads SRAMs that
+arrive more than 85 ps ahead of the leaves, and it routes again after up to
+four pins without access. Run 24 built it from synthesis on a new machine and
+reproduced every figure that run 23 had printed up to detailed routing
+(latest register 407.9 ps at SS at global routing, 0 routing violations).
+Its routed ECO closed setup (+7.7 ps) and hold (+0.7 ps) on the flow's own
+extraction, but its routes left 366 violations, and the cleanup route that
+follows was still running when this commit was made: run 24 has no GDS or
+sign-off yet, so the figures below stay run 22's, built by the flow of
+5d11ea3, and `make signoff` from this commit runs a flow whose sign-off is
+still open.
+Run 25 balanced the tree's branches again in the routed ECO, which set the
+leaves' target 40 ps earlier, but needed 2,512 hold buffers and its ECO route
+stopped on a pin without access; the option stays off
+(`runs/clock_balance.rst`).
 
 ## Targets and results
 
@@ -87,19 +93,21 @@ database; the clock tree's skew budget.
 
 Open:
 
-- the clock tree's insertion budget (404.2 ps against 336.7 ps at SS),
-  after three attempts; a fourth, run 23, reached 407.9 ps at global
-  routing (452.5 ps for run 22's tree at the same stage), its routed figure
-  not yet read; `signoff/pending` holds it as the project's own item
-  with its figure, cause and next step. `make own-checks` fails on it.
+- the clock tree's insertion budget (404.2 ps against 336.7 ps at SS, run
+  22), after five attempts; the fourth (runs 23 and 24) reached 407.9 ps at
+  global routing, and the fifth (run 25) balanced the branches again in the
+  routed ECO to a target near 333 ps but failed in its ECO route.
+  `signoff/pending` holds it as the project's own item with its figure,
+  cause and next step. `make own-checks` fails on it.
 - four coarse-row SRAMs of the region arrive 100.5 to 104.0 ps ahead of the
-  registers' mean at SS, past the clock script's bound of 100 ps, since the
-  routed ECO's balance delays the registers and not the SRAMs' own buffers.
-  `make own-checks` fails on them; the sign-off's hold at their inputs
-  passes. The flow now pads such SRAMs after the balance (run 23), which has
-  not yet been read on a routed database.
-- the flow of this commit (run 23) has not been taken through its ECO, GDS
-  and sign-off; run 22 is the signed-off result.
+  registers' mean at SS in run 22, past the clock script's bound of 100 ps,
+  since the routed ECO's balance delays the registers and not the SRAMs' own
+  buffers. `make own-checks` fails on them; the sign-off's hold at their
+  inputs passes. The flow now pads such SRAMs after the balance (run 24 gave
+  each of the six coarse-row SRAMs one pad), not yet read on a routed
+  database.
+- the flow of this commit (run 24) has not been taken through its cleanup
+  route, GDS and sign-off; run 22 is the signed-off result.
 - the hand-off views were rebuilt for run 22 and pass every check
   (`runs/handoff.rst`), but the tables of `doc/integration.rst` still give
   run 21's figures.
@@ -167,6 +175,7 @@ with an empty HOME.
 | `make handoff` | the hand-off views of the final database, each checked once: GDS, abstract LEF, Liberty for each mode at SS and FF, netlists with and without supply pins, SPEF at both corners, SDC of each mode, UPF | `build/handoff` |
 | `make handoff-bad-inputs` | the hand-off checks on generated bad views, where each must fail | printed |
 | `make drop-map` | the static drop of one supply net (`DROP_NET`) by cell pin and layer on the final database, with the flow's solver and the sign-off run's instance powers | `build/drop` |
+| `make clock-paths` | where vclk's register arrivals build up, cell by cell, with the balance pads taken out (`CLOCK_PATHS_LAYOUT`, default `6_final`; `CLOCK_PARASITICS=global_route` for `5_1_grt`), a design aid | the flow's log `clock_paths_LAYOUT.log` |
 
 The flow runs on the cores in `FLOW_CPUS` (0-7 by default) with
 `FLOW_THREADS` threads (8), and the route and finish stages on `ROUTE_CPUS`
