@@ -55,9 +55,25 @@ same cores for its first 70 minutes) printed:
   against a supply rail), at about 8 minutes an iteration: 366 after
   iterations 0 and 1.
 
-The cleanup route was still running when this record was committed, so
-run 24 has no GDS and no sign-off run yet, and its routed clock figures have
-not been read. Run 22 (flow 5d11ea3) stays the signed-off result.
+The cleanup route ended with the 366 violations still reported
+(``FLW-0977``; setup +7.7 ps, hold +0.7 ps after it), and the flow went on
+to fill, final report and GDS. The whole sign-off run of run 24 (``signoff
+run signoff/mvpp.toml -j 13 --record``, 13 cores, 24 minutes, its start beside the CI
+check) gave::
+
+    SIGNOFF PASS mvpp-final: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with routing (6 of 6) and DRC (3 of 3) among the passed checks, so the
+router's own count of 366 is not a violation that the sign-off's decks find.
+Its figures: setup WNS +7.7 ps at SS, hold WNS +0.7 ps at FF, cell area
+12,547 um2, wire 676,040 um, power 172.11 mW (``runs/signoff.csv``). The
+clock script (``scripts/check_clock_tree.tcl``) on its parasitics read the
+registers at 347.9 to 384.2 ps at SS: skew 36.4 ps, within the 50.5 ps
+budget; insertion 384.2 ps, missed against 336.7 ps (run 22: 404.2 ps); all
+14 SRAMs within their bound, 44.0 to 69.7 ps ahead of the registers' mean, so
+the coarse-row SRAM pads close that item. The other own checks, the hand-off
+views, the picture and the release run had not been read when this was
+committed.
 
 Where the latest register's arrival comes from
 ----------------------------------------------

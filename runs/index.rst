@@ -7,7 +7,7 @@ the flow's constraints, on 8 threads. Up to run 10, timing is read after
 detailed placement with parasitics estimated from placement and ideal clocks,
 so hold is before the clock tree. Runs 11 and 12 read it after the step named,
 with the tree built; the routed figures of runs 12, 13, 18, 20, 21 and 22 are
-the sign-off command's, from its own extraction, and those of runs 14 to 17 and
+the sign-off command's, from its own extraction (run 24's too), and those of runs 14 to 17 and
 19 the flow's. Stages up to global routing run on 8 threads and the detailed router
 on 14 from run 13 on. Overflow is global routing's, and the DRC count is the
 detailed router's. Area is the standard-cell area without taps and fill.
@@ -67,9 +67,8 @@ rtl-timing-5  rtl-timing  detailed place    224.5 x 224.1   -20.2       -0.06   
 23            r23         detailed route,   224.5 x 222.5   not read    not read    not read   0           0          not read     run 23a's placement, upper clock
                           ECO stopped                                                                                              nets on M6 to M7; rebuilt as
                                                                                                                                    run 24, c5577b5, 7c81edc
-24            main        routed ECO,       224.5 x 222.5   +7.7        0.0         +0.7       0           366        not read     run 23's flow (c5577b5) rebuilt
-                          cleanup route                                                                                            from synthesis; ECO figures on
-                          running                                                                                                  the flow's extraction, 7c81edc
+24            main        GDS, routed ECO,  224.5 x 222.5   +7.7        0.0         +0.7       0           366 (sign-  12,547       run 23's flow (c5577b5) rebuilt
+                          SIGNOFF PASS                                                             off passed)                     from synthesis, 7c81edc
 25            r25         routed ECO,       224.5 x 222.5   not read    not read    not read   0           not run    not read     run 24's route, branches
                           failed                                                                                                   balanced again in the ECO
                                                                                                                                    (DRT-1231), 7c81edc
@@ -137,7 +136,7 @@ Records:
   ahead of early SRAMs, routed to 0 violations; its ECO was stopped with the
   machine, and run 24 built it again.
 - ``clock_balance.rst``: run 24, run 23's flow rebuilt from synthesis to GDS
-  with run 23's figures, and its sign-off; where its tree's latest arrival
+  with run 23's figures, and its sign-off (SIGNOFF PASS); where its tree's latest arrival
   comes from (``make clock-paths``); run 25, the branches balanced again in
   the routed ECO (target 356.0 ps against 395.9 ps in late arrivals), whose
   ECO route failed on DRT-1231.

@@ -38,11 +38,15 @@ four pins without access. Run 24 built it from synthesis on a new machine and
 reproduced every figure that run 23 had printed up to detailed routing
 (latest register 407.9 ps at SS at global routing, 0 routing violations).
 Its routed ECO closed setup (+7.7 ps) and hold (+0.7 ps) on the flow's own
-extraction, but its routes left 366 violations, and the cleanup route that
-follows was still running when this commit was made: run 24 has no GDS or
-sign-off yet, so the figures below stay run 22's, built by the flow of
-5d11ea3, and `make signoff` from this commit runs a flow whose sign-off is
-still open.
+extraction; its ECO routes left 366 router-reported violations that the
+cleanup route did not clear, and the flow went on to GDS. The whole sign-off
+run of run 24 (`--record`) then gave SIGNOFF PASS, 28 checks passed, routing
+and DRC among them: setup WNS +7.7 ps at SS, hold WNS +0.7 ps at FF, power
+172.1 mW (`runs/signoff.csv`). On the sign-off's parasitics the clock
+script reads the registers at 347.9 to 384.2 ps at SS (skew 36.4 ps met,
+insertion 384.2 ps still missed) and every SRAM within its bound (44.0 to
+69.7 ps ahead). The other own checks, hand-off views, picture and release
+run had not been read at this commit, so the table below stays run 22's.
 Run 25 balanced the tree's branches again in the routed ECO, which set the
 leaves' target 40 ps earlier, but needed 2,512 hold buffers and its ECO route
 stopped on a pin without access; the option stays off
@@ -106,8 +110,9 @@ Open:
   inputs passes. The flow now pads such SRAMs after the balance (run 24 gave
   each of the six coarse-row SRAMs one pad), not yet read on a routed
   database.
-- the flow of this commit (run 24) has not been taken through its cleanup
-  route, GDS and sign-off; run 22 is the signed-off result.
+- run 24, the flow of this commit, passed its whole sign-off run; its own
+  checks, clock figures on the sign-off's parasitics, hand-off views and
+  release run are not yet read, and the table above is still run 22's.
 - the hand-off views were rebuilt for run 22 and pass every check
   (`runs/handoff.rst`), but the tables of `doc/integration.rst` still give
   run 21's figures.
