@@ -167,3 +167,31 @@ this record: ``flow/eco.tcl`` now routes again up to ``ECO_ROUTE_RETRIES``
 (4) times, each time on a pin not met before; no run has yet needed more
 than one retry with it. ``CLOCK_ECO_BALANCE`` stays at 1 in the committed
 flow, and the branch balance ahead of global routing is not yet written.
+
+Run 24: own checks, hand-off and release
+========================================
+
+On run 24's final database, with the parasitics of its sign-off run:
+
+- ``make own-checks``: utilization 54.4% of the area free of macros (plan
+  53%), zones 54.9%, 56.6%, 60.4% and 36.4% (region), all within 65%; SLVT
+  0.0% of 88,600 cells (LVT 29,323, RVT 59,277); region supply: 6,205 group
+  cells in the fence, none off ``VDD_SW``, 6,583 region nets with no
+  unclamped load; clock tree as above, failing only on insertion; scan shift
+  of the final netlist through all eight chains (13,303 flops), test protocol
+  kept. The target fails on the insertion item alone.
+- ``make reset-xcheck power-cycle``: both pass (no control output unknown
+  after reset; ``VDD_SW`` cut and restored mid-stream, nothing unknown past
+  the clamps, every output as the model gives it).
+- ``make handoff`` and ``make handoff-bad-inputs``: every view checked, see
+  ``handoff.rst``.
+- The release run (``taskset -c 0-7 signoff run signoff/mvpp.toml -j 8
+  --release``, 36 minutes, beside the other checks)::
+
+      SIGNOFF PASS mvpp-final: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  with the record check (18 of 18) comparing the main figures with
+  ``runs/signoff.csv``.
+
+The picture ``routed_layout.png`` (``make flow-route-picture``) and the worst
+setup and hold paths (``run24_worst_paths.txt``) are run 24's.

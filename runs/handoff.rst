@@ -153,3 +153,33 @@ ports of all eight Liberty models, 19 items each. The worst port setup slack
 is 50.5 ps (``out_data[8]``, scan_capture at SS) and the worst hold slack
 10.7 ps (``scan_in[7]``, func_on at FF). The tables of the integration notes
 still give run 21's figures; they were not redone for run 22.
+
+Run 24
+======
+
+``make handoff FLOW_CPUS=0-6 HANDOFF_JOBS=6`` rebuilt every view from run
+24's final database with the extraction of its sign-off run (which judged the
+same netlist), and ``make handoff-bad-inputs`` ran each check on its damaged
+copy. Every check passed on the views and failed on the damaged copies:
+
+- LEF: 228.852 x 226.800 um, 110 signal pins equal to the database, 11, 2
+  and 12 bump ports on ``VDD``, ``VDD_SW`` and ``VSS``; a pin moved by 1 um
+  fails it;
+- UPF: 5,703 instances under ``u_consistency`` and 11,127 other instances on
+  ``VDD_SW``, all in the fence; the three clamp cells on ``VDD``; 0
+  unclamped crossings; a clamp that does not exist, and a crossing without
+  one, fail it;
+- the ports of all eight models, 19 items each: worst setup slack 82.2 ps
+  (``out_data[6]``, func_on, func_off and scan_capture at SS), worst hold
+  slack 14.9 ps (``pm_rst_n``, FF); an ingress arc 600 ps longer fails it
+  (-312.4 ps at ``in_valid``);
+- ``mvpp.v`` is the flow's ``6_final.v`` byte for byte; every SPEF net was
+  found in the database, and each model session reports 152 drivers without
+  parasitics, the unused read-data bits of the macros (the planned tree
+  leaves no dummy loads).
+
+The models' clock-tree paths for a rising edge are 276.9 to 375.0 ps at SS
+(registers' mean 351.7 ps) and 177.2 to 251.5 ps at FF (228.4 ps) for vclk,
+and 44.3 to 45.3 ps (44.8 ps) and 27.6 to 28.1 ps (27.9 ps) for pm_clk. The
+integration notes now give run 24's figures. The func_off SDC was not read
+on ``mvpp.v`` again for run 24.

@@ -68,7 +68,8 @@ rtl-timing-5  rtl-timing  detailed place    224.5 x 224.1   -20.2       -0.06   
                           ECO stopped                                                                                              nets on M6 to M7; rebuilt as
                                                                                                                                    run 24, c5577b5, 7c81edc
 24            main        GDS, routed ECO,  224.5 x 222.5   +7.7        0.0         +0.7       0           366 (sign-  12,547       run 23's flow (c5577b5) rebuilt
-                          SIGNOFF PASS                                                             off passed)                     from synthesis, 7c81edc
+                          SIGNOFF PASS,                                                            off passed)                     from synthesis, 7c81edc;
+                          release PASS                                                                                             release v1.2
 25            r25         routed ECO,       224.5 x 222.5   not read    not read    not read   0           not run    not read     run 24's route, branches
                           failed                                                                                                   balanced again in the ECO
                                                                                                                                    (DRT-1231), 7c81edc
@@ -136,7 +137,8 @@ Records:
   ahead of early SRAMs, routed to 0 violations; its ECO was stopped with the
   machine, and run 24 built it again.
 - ``clock_balance.rst``: run 24, run 23's flow rebuilt from synthesis to GDS
-  with run 23's figures, and its sign-off (SIGNOFF PASS); where its tree's latest arrival
+  with run 23's figures, its sign-off and release run (SIGNOFF PASS),
+  picture and worst paths (``run24_worst_paths.txt``); where its tree's latest arrival
   comes from (``make clock-paths``); run 25, the branches balanced again in
   the routed ECO (target 356.0 ps against 395.9 ps in late arrivals), whose
   ECO route failed on DRT-1231.
