@@ -609,7 +609,13 @@ clock_tree_cut     the buffers between the ``vclk`` port and the       ``FAIL tr
 sram_clock_root    the clock pin of the first SRAM that meets its      ``FAIL macro vclk`` with that SRAM
                    bound on the unchanged database moved to the
                    port's net (``sram_clock_root.tcl``)
+clock_no_routes    the placed database judged with                     ``FAIL parasitics``
+                   ``CLOCK_PARASITICS=global_route``, which needs
+                   global routes
 =================  ==================================================  ====================================
+
+The globally routed database (``5_1_grt.odb``) must also pass the script's
+structure checks on its global-route parasitics (``clock_global_route``).
 
 Every case was rejected:
 
@@ -639,6 +645,17 @@ the ``sram_clock_root`` case is judged by the line of the moved SRAM alone.
 
 Not checked here: the clock figures with extracted parasitics, and any
 routed database, because none existed when the checks were run.
+
+On run 24's final database (``make own-checks-bad-layouts FLOW_CPUS=12-14
+FLOW_THREADS=3``, about 30 minutes beside two flow runs), with the budgets left out
+as above, the unchanged database passed every check, its globally routed
+database passed ``clock_global_route``, and every bad copy was rejected:
+``zone_overfill``, ``slvt_swap``, ``clock_placed``, ``clock_tree_cut``,
+``sram_clock_root`` (``u_consistency/g_coarse[0].u_ram/u_macro/clk`` moved
+to ``vclk``: slow -4.4 ps, fast +142.1 ps from the registers' mean, against
+0 to -100.0 ps) and ``clock_no_routes`` (``FAIL parasitics``, the placed
+database holds no global routes). These were the first runs of the last two
+cases.
 
 Power-cycle proof
 =================
