@@ -39,6 +39,9 @@
 set ::plan_leaf_sinks [expr {[info exists ::env(CLOCK_PLAN_LEAF_SINKS)] ? $::env(CLOCK_PLAN_LEAF_SINKS) : 30}]
 set ::plan_leaf_span [expr {[info exists ::env(CLOCK_PLAN_LEAF_SPAN_UM)] ? $::env(CLOCK_PLAN_LEAF_SPAN_UM) : 20}]
 set ::plan_fanout [expr {[info exists ::env(CLOCK_PLAN_FANOUT)] ? $::env(CLOCK_PLAN_FANOUT) : 10}]
+# H-tree level of the taps: 3 gives 28 um tiles; 2 (56 um tiles) takes one
+# buffer stage out of every branch
+set ::plan_tap_level [expr {[info exists ::env(CLOCK_PLAN_TAP_LEVEL)] ? $::env(CLOCK_PLAN_TAP_LEVEL) : 3}]
 set ::plan_tap_leaves [expr {[info exists ::env(CLOCK_PLAN_TAP_LEAVES)] ? $::env(CLOCK_PLAN_TAP_LEAVES) : 1}]
 set ::plan_gate_cell [expr {[info exists ::env(CLOCK_PLAN_GATE_CELL)] ? $::env(CLOCK_PLAN_GATE_CELL) : "ICGx8DC_ASAP7_75t_L"}]
 set ::plan_gate_lift [expr {[info exists ::env(CLOCK_PLAN_GATE_LIFT)] ? $::env(CLOCK_PLAN_GATE_LIFT) : 0}]
@@ -49,6 +52,13 @@ set ::plan_pad_cell [expr {[info exists ::env(CLOCK_PLAN_PAD_CELL)] ? $::env(CLO
 set ::plan_pad_ps [expr {[info exists ::env(CLOCK_PLAN_PAD_PS)] ? $::env(CLOCK_PLAN_PAD_PS) : 31.0}]
 set ::plan_balance [expr {[info exists ::env(CLOCK_PLAN_BALANCE)] ? $::env(CLOCK_PLAN_BALANCE) : 1}]
 set ::plan_ndr [expr {[info exists ::env(CLOCK_PLAN_NDR)] ? $::env(CLOCK_PLAN_NDR) : 1}]
+# where plan_rebalance runs: the routed ECO by default, the global route's
+# estimate with CLOCK_GRT_BALANCE (clock_grt_balance.tcl)
+if {![info exists ::plan_parasitics]} {
+  set ::plan_parasitics "the routed extraction"
+  set ::plan_pad_prefix clkplan_eco_pad
+}
+set ::plan_branch_add [expr {[info exists ::env(CLOCK_BRANCH_PADS_ADD)] ? $::env(CLOCK_BRANCH_PADS_ADD) : 0}]
 set ::plan_branch_span [expr {[info exists ::env(CLOCK_PLAN_BRANCH_SPAN_UM)] ? $::env(CLOCK_PLAN_BRANCH_SPAN_UM) : 60}]
 # buffers of levels 1 and 2 drive registers and short branches; the levels
 # above and the trunk drive wires of 40 um and more
@@ -324,7 +334,7 @@ proc plan_clock_tree {port_name} {
 
   # Registers on the port: leaves, then level-2 buffers over the leaves of
   # each tap's tile, each fed by that tap (H-tree level 3).
-  set tap_level 3
+  set tap_level $::plan_tap_level
   set by_tile [dict create]
   foreach {switched leaves} [plan_leaves $registers $tag] {
     foreach leaf $leaves {
@@ -779,10 +789,14 @@ proc plan_rebalance {port_name} {
   }
   set added 0
   set removed 0
+  # each leaf's arrival as the balance expects it, by leaf name
+  set ::plan_predicted [dict create]
   dict for {inst time} $arrivals {
     set count [expr {int(round(($target - $time) / $pad_delay))}]
+    set kept [expr {$count < 0 ? -min(-$count, [llength [dict get $chains $inst]]) : $count}]
+    dict set ::plan_predicted [$inst getName] [expr {$time + $kept * $pad_delay}]
     if {$count > 0} {
-      plan_pad $inst [dict get $nodes $inst input] $count $::plan_pad_cell clkplan_eco_pad
+      plan_pad $inst [dict get $nodes $inst input] $count $::plan_pad_cell $::plan_pad_prefix
       incr added $count
     } elseif {$count < 0} {
       set chain [dict get $chains $inst]
@@ -800,8 +814,8 @@ proc plan_rebalance {port_name} {
     }
   }
   set values [dict values $arrivals]
-  utl::info FLW 990 [format "Planned tree of %s on the routed extraction: leaf arrivals %.1f to %.1f ps at the slow corner%s,\
-    target %.1f ps, pad delay %.1f ps; %d pads added, %d removed." $port_name \
+  utl::info FLW 990 [format "Planned tree of %s on %s: leaf arrivals %.1f to %.1f ps at the slow corner%s,\
+    target %.1f ps, pad delay %.1f ps; %d pads added, %d removed." $port_name $::plan_parasitics \
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
     [expr {$::plan_eco_balance >= 2 ? " after the branches were padded again ($branch_removed fewer pads above the leaves)" : ""}] \
     $target $pad_delay $added $removed]
@@ -841,14 +855,14 @@ proc plan_rebalance {port_name} {
     set ahead [expr {$target - $time}]
     if {$ahead > $::plan_macro_ahead} {
       set count [expr {int(ceil(($ahead - $::plan_macro_ahead) / $pad_delay))}]
-      plan_pad $inst [dict get $nodes $inst input] $count $::plan_pad_cell clkplan_eco_pad
+      plan_pad $inst [dict get $nodes $inst input] $count $::plan_pad_cell $::plan_pad_prefix
       incr macro_pads $count
       utl::info FLW 993 [format "%s at %.1f ps, %.1f ps ahead of the target: %d pads." $clock_pin $time $ahead $count]
     }
   }
   set latest [expr {$ahead_min == "" ? "" : [format ", the latest %.1f ps ahead of the target" $ahead_min]}]
-  utl::info FLW 994 [format "Planned tree of %s on the routed extraction: %d SRAM clock buffers%s,\
-    %d pads ahead of them (bound %.1f ps ahead of the target)." $port_name $macro_seen $latest $macro_pads $::plan_macro_ahead]
+  utl::info FLW 994 [format "Planned tree of %s on %s: %d SRAM clock buffers%s,\
+    %d pads ahead of them (bound %.1f ps ahead of the target)." $port_name $::plan_parasitics $macro_seen $latest $macro_pads $::plan_macro_ahead]
 }
 
 # Pads above the leaves, balanced again on the routed extraction
@@ -862,7 +876,8 @@ proc plan_rebalance {port_name} {
 # (its arrival less every pad above it): towards the latest own latency,
 # bottom up the smallest gap below each node, top down whole pads ahead of
 # each node for what its parents did not take. Each node's chain of pads is
-# cut or lengthened to that count. The leaves' step then balances the leaves
+# cut to that count (lengthened too with CLOCK_BRANCH_PADS_ADD = 1, as in run
+# 25). The leaves' step then balances the leaves
 # towards the target that every leaf can reach. ::plan_shift records, for
 # each node, the pads taken off above it (negative where pads were added).
 proc plan_shift_of {inst} {
@@ -982,6 +997,14 @@ proc plan_repad_branches {nodes arrivals pad_delay} {
     set want $have
     if {![dict exists $arrivals $inst] && [dict exists $gaps $inst]} {
       set want [expr {max(0, int(floor(([dict get $gaps $inst] - $up * $pad_delay) / $pad_delay)))}]
+      # pads are only taken off above the leaves unless CLOCK_BRANCH_PADS_ADD
+      # is 1: a pad that the branch pass moved from a gate's five tile
+      # buffers to the gate's clock input made those branches 35 ps later
+      # than the pad's median delay predicts (run 26b), since a BUFx4 then
+      # drives the gate's clock pin and slows its edge
+      if {!$::plan_branch_add && $want > $have} {
+        set want $have
+      }
       if {$want < $have} {
         for {set i 0} {$i < $have - $want} {incr i} {
           set pad [lindex $chain $i]
@@ -994,14 +1017,14 @@ proc plan_repad_branches {nodes arrivals pad_delay} {
           incr removed
         }
       } elseif {$want > $have} {
-        plan_pad $inst $input [expr {$want - $have}] $::plan_pad_cell clkplan_eco_pad
+        plan_pad $inst $input [expr {$want - $have}] $::plan_pad_cell $::plan_pad_prefix
         incr added [expr {$want - $have}]
       }
     }
     dict set taken $inst [expr {$up + $want}]
     dict set ::plan_shift $inst [expr {$shift + $have - $want}]
   }
-  utl::info FLW 995 [format "Planned tree on the routed extraction: latest own latency %.1f ps (pads taken out);\
-    above the leaves %d pads taken off and %d added." $target $removed $added]
+  utl::info FLW 995 [format "Planned tree on %s: latest own latency %.1f ps (pads taken out);\
+    above the leaves %d pads taken off and %d added." $::plan_parasitics $target $removed $added]
   return [expr {$removed - $added}]
 }

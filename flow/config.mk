@@ -108,6 +108,12 @@ export PRE_CTS_TCL             = $(FLOW_DIR)/cts.tcl
 # the leaves (3 for the builder's tree).
 export CLOCK_TREE_PLAN        ?= 1
 export CLOCK_MACRO_LEVELS     ?= 2
+# 1 balances the planned tree's branches and leaves again on a global route at
+# the end of the tree step (clock_grt_balance.tcl). Run 26 took 30 pads off
+# above the leaves without their delay coming back, set the leaves' target
+# only 4 ps earlier (416.6 ps late at global routing) and stopped in the
+# global-route step's legalization, so it stays off.
+export CLOCK_GRT_BALANCE      ?= 0
 export POST_CTS_TCL            = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
 export CTS_BUF_LIST            = BUFx12_ASAP7_75t_L
@@ -150,6 +156,7 @@ export CLOCK_LEAF_RECENTRE    ?= 1
 # The planned tree is balanced again on the routed extraction in the first
 # round (clock_plan.tcl, plan_rebalance): 1 changes the leaves' pads only,
 # 2 pads the nodes above the leaves again first (run 25, whose ECO route
-# failed after the hold repair that the new tree needed; kept at 1).
+# failed after the hold repair that the new tree needed; kept at 1). Since
+# run 26 that pass only takes pads off unless CLOCK_BRANCH_PADS_ADD = 1.
 export CLOCK_ECO_BALANCE      ?= 1
 export SKIP_ROUTE_ECO         ?= 0

@@ -14,3 +14,9 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# planned tree balanced again on a global route (clock_grt_balance.tcl)
+if {[info exists ::env(CLOCK_TREE_PLAN)] && $::env(CLOCK_TREE_PLAN)
+      && [info exists ::env(CLOCK_GRT_BALANCE)] && $::env(CLOCK_GRT_BALANCE)} {
+  source $::env(FLOW_DIR)/clock_grt_balance.tcl
+}

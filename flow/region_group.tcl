@@ -145,6 +145,7 @@ proc on_row {xlo ylo xhi rows} {
 }
 
 set moved 0
+set moved_names {}
 foreach inst [$block getInsts] {
   if {[in_switched_group $inst] || [$inst isFixed] || ![$inst isPlaced] \
         || [[$inst getMaster] getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
@@ -182,5 +183,7 @@ foreach inst [$block getInsts] {
   }
   $inst setLocation [lindex $best 1] [lindex $best 2]
   incr moved
+  lappend moved_names [format "%s to (%.1f, %.1f)" [$inst getName] \
+    [expr {[lindex $best 1] / 1000.0}] [expr {[lindex $best 2] / 1000.0}]]
 }
-utl::info FLW 952 "$moved always-on cells moved out of the fence."
+utl::info FLW 952 "$moved always-on cells moved out of the fence[expr {$moved ? ": [join [lrange $moved_names 0 9] {, }]" : ""}]."

@@ -2,7 +2,7 @@
 # check). For each register on vclk it walks the tree from the clock pin up to
 # the port and reads, at the slow corner, the latency at each cell's clock
 # input, midway between the early and late arrival as the clock script reads
-# it. The delay of the balance pads (clkplan_pad*) is the latency gained
+# it. The delay of the balance pads (clkplan_*pad_*) is the latency gained
 # across each pad, so that arrival less pads is the branch's own latency.
 # It prints, for the registers behind a clock gate and for the others, the
 # latest, the 99th percentile and the median of that own latency, and the
@@ -127,7 +127,7 @@ foreach inst [$block getInsts] {
     if {[string match ICG* $master]} {
       set gated 1
     }
-    if {[string match clkplan_pad* $name]} {
+    if {[string match clkplan_*pad_* $name]} {
       set next [expr {$k + 1 < $count ? [lindex $cells [expr {$k + 1}] 2] : $arrival}]
       set pads [expr {$pads + $next - $input}]
     }
