@@ -616,7 +616,15 @@ on M6 and M7 shortens the long gated branches more than the tree step's
 estimate, with every clock wire on M5, foresaw. Balancing those branches
 again on the routed extraction as well (``CLOCK_ECO_BALANCE = 2``) set the
 target 40 ps earlier in run 25, but its hold repair and route failed, so the
-flow keeps the leaves' step alone (run records, Runs 24 and 25).
+flow keeps the leaves' step alone (run records, Runs 24 and 25). Balancing
+them on a global route at the end of the tree step instead
+(``CLOCK_GRT_BALANCE = 1``), where the global route's hold repair would see
+the final tree, showed that those pads are not what holds the latest leaves
+late: the 30 pads taken off above the leaves returned little of their delay,
+most likely because each stands at the end of a long net in front of a
+larger node (not measured pad by pad), and the
+leaves' target came down by 4 ps only (run 26, run records, Run 26). The
+latest branches themselves set the insertion, and the option stays off.
 
 After the tree, a leaf net whose registers span more than 60 um
 (half-perimeter), or whose estimated slew at a register exceeds 55 ps at

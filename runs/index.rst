@@ -73,6 +73,17 @@ rtl-timing-5  rtl-timing  detailed place    224.5 x 224.1   -20.2       -0.06   
 25            r25         routed ECO,       224.5 x 222.5   not read    not read    not read   0           not run    not read     run 24's route, branches
                           failed                                                                                                   balanced again in the ECO
                                                                                                                                    (DRT-1231), 7c81edc
+26a           r26         global route,     224.5 x 222.5   not read    not read    not read   0           not run    not read     run 24's tree, balanced again
+                          failed                                                                                                   in the global-route step
+                                                                                                                                   (EST-0104), 7c81edc
+26b           r26         clock tree,       224.5 x 222.5   not read    not read    not read   0           not run    not read     balance at the end of the tree
+                          stopped                                                                                                  step, pads moved ahead of a
+                                                                                                                                   gate, 7c81edc
+26            r26         global route,     224.5 x 222.5   not read    not read    not read   0           not run    not read     branch pads only taken off,
+                          failed                                                                                                   second leaf pass; DPL-0036
+                                                                                                                                   after repair, 7c81edc
+p11           p11         clock tree,       224.5 x 222.5   not read    not read    not read   not routed  not run    not read     taps at H-tree level 2 on run
+                          failed                                                                                                   24's placement (DPL-0036)
 p10           r23         clock tree        224.5 x 222.5   not read    not read    not read   not routed  not run    not read     gate lift 1 on run 22's
                           (probe)                                                                                                  placement, see record
 p1 to p9      plan        clock tree        224.5 x 222.5   not read    not read    not read   not routed  not run    not read     tree probes on run 21's
@@ -142,6 +153,10 @@ Records:
   comes from (``make clock-paths``); run 25, the branches balanced again in
   the routed ECO (target 356.0 ps against 395.9 ps in late arrivals), whose
   ECO route failed on DRT-1231.
+- ``clock_grt_balance.rst``: runs 26a, 26b and 26, the planned tree balanced
+  again on a global route ahead of the repair (the latest leaf 4 ps earlier,
+  the leaves' spread 31.6 ps; failed in the global-route step's
+  legalization), and probe p11, taps at H-tree level 2.
 - ``eco_route.rst``: runs 14 to 17, the router's patches that the fill
   stage's extraction dropped, and the routed ECO's detailed routes.
 - ``rtl_timing.rst``: runs rtl-timing-1 to rtl-timing-5, the RTL changes that the placed

@@ -27,8 +27,11 @@ all four modes, and the release run on the same database SIGNOFF PASS with
 29, the comparison of the main figures with `runs/signoff.csv` among them.
 The tree meets the specification's skew budget (36.4 ps against 50.5 ps at
 SS) and every SRAM's clock bound, and still misses its insertion budget
-(384.2 ps against 336.7 ps), which stays open after five attempts
-(`signoff/pending`). The router's own count after the routed ECO is 366
+(384.2 ps against 336.7 ps), which stays open after six attempts
+(`signoff/pending`); the sixth, run 26, balanced the tree again on a global
+route at the end of the tree step, gained 4 ps in the latest leaf at global
+routing and failed in the global-route step's legalization
+(`runs/clock_grt_balance.rst`). The router's own count after the routed ECO is 366
 violations on M2 and M3, which the sign-off's routing and DRC checks do not
 find; its cause is not yet fixed. Details are in `runs/clock_balance.rst`;
 earlier runs are listed in `runs/index.rst`.
@@ -53,7 +56,7 @@ Figures are those of run 24 (RTL 7c81edc, the flow of c5577b5; recorded in
 | DRC, LVS | no class of error beyond a stock block's | both pass (DRC on 106 of 529 windows; LVS traces metal to the cells' pins, since ASAP7 has no LVS deck) | sign-off |
 | data slew | 0.32 ns at SS | no pin over the limit (worst 0.284 ns) | sign-off |
 | clock slew | 60 ps at TT on clock pins | worst 41.5 ps | sign-off |
-| clock tree | built from a plan, skew and insertion within the specification's budgets (50.5 ps and 336.7 ps at SS) | built from a plan (`flow/clock_plan.tcl`); register arrival 347.9 to 384.2 ps at SS: skew 36.4 ps met, **insertion missed** (five attempts, `signoff/pending`); every SRAM 44.0 to 69.7 ps ahead of the registers' mean, within the script's 0 to 100 ps | `scripts/check_clock_tree.tcl` on the sign-off's parasitics |
+| clock tree | built from a plan, skew and insertion within the specification's budgets (50.5 ps and 336.7 ps at SS) | built from a plan (`flow/clock_plan.tcl`); register arrival 347.9 to 384.2 ps at SS: skew 36.4 ps met, **insertion missed** (six attempts, `signoff/pending`); every SRAM 44.0 to 69.7 ps ahead of the registers' mean, within the script's 0 to 100 ps | `scripts/check_clock_tree.tcl` on the sign-off's parasitics |
 | scan | full scan, eight chains | 13,303 scan flops on eight chains, each shifted in simulation of the final netlist, test protocol asserted | `scripts/scan_shift.py` |
 | testbench | self-checking against the model | 15 of 15 items on the RTL and 22 of 22 in the gate-level simulation of the synthesised and final netlists | sign-off |
 | mutants | the sign-off command's bars | 29 of 30 caught, 19 of 20 control mutants | sign-off |
@@ -80,7 +83,7 @@ SRAMs' clock bound; the hand-off views of run 24, each checked.
 Open:
 
 - the clock tree's insertion budget (384.2 ps against 336.7 ps at SS, run
-  24), after five attempts; `signoff/pending` holds it as the project's own
+  24), after six attempts; `signoff/pending` holds it as the project's own
   item with its figure, cause and next step. `make own-checks` fails on it,
   and on nothing else in run 24.
 - the router's own count of 366 violations on M2 and M3 after the routed
@@ -104,7 +107,7 @@ records the views' checks on runs 21, 22 and 24.
 
 The release run, `signoff run signoff/mvpp.toml --release`, judged run 24's
 final database, built by the flow of c5577b5. This commit's flow differs
-from it in options that are off by default and in allowing up to four
+from it in options that are off by default, in log messages, and in allowing up to four
 retries of the routed ECO's route where run 24 needed one; it has not itself
 been run to GDS. Its verdict was SIGNOFF PASS: 29 checks passed, the comparison of
 the main figures with `runs/signoff.csv` among them. The tag `v1.2` marks the
