@@ -6,6 +6,10 @@
 # routed again.
 source $::env(FLOW_DIR)/region_legalize.tcl
 
+# The routing cleanup stage (route_clean.tcl) reads this step's last DRC
+# report, so the reports of an earlier run go first.
+file delete {*}[glob -nocomplain $::env(REPORTS_DIR)/5_3_eco_drc_*.rpt]
+
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/flow.sdc
 set_propagated_clock [all_clocks]

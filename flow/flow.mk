@@ -22,7 +22,7 @@ FLOW_MAKE     = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_H
                 ROUTE_THREADS=$(ROUTE_THREADS) $(FLOW_ARGS)
 ROUTE_MAKE    = $(subst taskset -c $(FLOW_CPUS),taskset -c $(ROUTE_CPUS),$(FLOW_MAKE))
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-final-exists flow-check flow-timing \
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-route-clean flow-final flow-final-exists flow-check flow-timing \
         flow-picture flow-route-picture flow-clean
 
 # reruns one flow step on the saved database of the step before it
@@ -47,8 +47,22 @@ flow-grt: flow-cts
 flow-route: flow-grt
 	$(ROUTE_MAKE) route
 
+# routing cleanup on the routed database (flow/route_clean.tcl): nets that
+# the ECO step's last route left in violation are routed again. Its result
+# replaces 5_route.odb, the final stages' input, so 'make flow-do-5_route'
+# (a copy of 5_3_fillcell.odb) undoes it until this rule runs again.
+FLOW_CLEAN    = $(FLOW_RESULTS)/5_4_route_clean.odb
+$(FLOW_CLEAN): $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_ROOT)/flow/route_clean.tcl $(FLOW_ROOT)/flow/route_layers.tcl
+	rm -f $@
+	$(ROUTE_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/route_clean.tcl RUN_LOG_NAME_STEM=5_4_route_clean
+	test -f $@
+	cp $@ $(FLOW_RESULTS)/5_route.odb
+
+flow-route-clean: flow-route
+	$(MAKE) --no-print-directory $(FLOW_CLEAN)
+
 # fill, final report and GDS
-flow-final: flow-route
+flow-final: flow-route-clean
 	$(ROUTE_MAKE) finish
 
 # The flow's GDS rule depends on a phony target, so each 'make finish' streams

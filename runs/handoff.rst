@@ -183,3 +183,24 @@ The models' clock-tree paths for a rising edge are 276.9 to 375.0 ps at SS
 and 44.3 to 45.3 ps (44.8 ps) and 27.6 to 28.1 ps (27.9 ps) for pm_clk. The
 integration notes now give run 24's figures. The func_off SDC was not read
 on ``mvpp.v`` again for run 24.
+
+Run 27
+======
+
+``make handoff HANDOFF_CPUS=12-14`` rebuilt every view from run 27's final
+database (run 24's, through the routing cleanup stage) with the extraction
+of its sign-off run, and every check passed: LEF 228.852 x 226.800 um, 110
+signal pins equal to the database, 11, 2 and 12 bump ports; UPF 5,703 and
+11,127 instances on ``VDD_SW``, all in the fence, three clamps, no
+unclamped crossing; the ports of all eight models, worst setup slack 82.2 ps
+(``out_data[6]``, SS) and worst hold slack 14.9 ps (``pm_rst_n``, FF);
+``mvpp.v`` equal to ``6_final.v``. The models' clock-tree paths for vclk are
+277.2 to 375.0 ps at SS (registers' mean 351.8 ps) and 177.8 to 251.5 ps at
+FF (228.4 ps); pm_clk's are those of run 24. The pin table of the
+integration notes, generated again from these views, is unchanged. The
+integration notes now give run 27's figures. ``make handoff-bad-inputs``
+then ran each check on its damaged copy of these views, and each failed: the
+UPF check on a clamp that does not exist (and on the crossing it left
+unclamped), the LEF check on ``in_valid`` moved by 1 um, and the port check
+on an ingress arc 600 ps longer (-312.5 ps at ``in_valid``). The func_off
+SDC was not read on ``mvpp.v`` again.

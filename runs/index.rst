@@ -7,7 +7,7 @@ the flow's constraints, on 8 threads. Up to run 10, timing is read after
 detailed placement with parasitics estimated from placement and ideal clocks,
 so hold is before the clock tree. Runs 11 and 12 read it after the step named,
 with the tree built; the routed figures of runs 12, 13, 18, 20, 21 and 22 are
-the sign-off command's, from its own extraction (run 24's too), and those of runs 14 to 17 and
+the sign-off command's, from its own extraction (runs 24 and 27 too), and those of runs 14 to 17 and
 19 the flow's. Stages up to global routing run on 8 threads and the detailed router
 on 14 from run 13 on. Overflow is global routing's, and the DRC count is the
 detailed router's. Area is the standard-cell area without taps and fill.
@@ -82,6 +82,9 @@ rtl-timing-5  rtl-timing  detailed place    224.5 x 224.1   -20.2       -0.06   
 26            r26         global route,     224.5 x 222.5   not read    not read    not read   0           not run    not read     branch pads only taken off,
                           failed                                                                                                   second leaf pass; DPL-0036
                                                                                                                                    after repair, 7c81edc
+27            main        GDS, routing      224.5 x 222.5   +7.6        0.0         +0.7       0           0          12,547       run 24's routed database
+                          cleanup,                                                                                                 through the routing cleanup
+                          SIGNOFF PASS                                                                                             stage, 7c81edc
 p11           p11         clock tree,       224.5 x 222.5   not read    not read    not read   not routed  not run    not read     taps at H-tree level 2 on run
                           failed                                                                                                   24's placement (DPL-0036)
 p10           r23         clock tree        224.5 x 222.5   not read    not read    not read   not routed  not run    not read     gate lift 1 on run 22's
@@ -157,6 +160,10 @@ Records:
   again on a global route ahead of the repair (the latest leaf 4 ps earlier,
   the leaves' spread 31.6 ps; failed in the global-route step's
   legalization), and probe p11, taps at H-tree level 2.
+- ``route_clean.rst``: run 27, run 24's routed database through the routing
+  cleanup stage (the router's 366 violations after the ECO down to 0), its
+  whole sign-off run, own checks and hand-off views; the cause of run 26's
+  legalization failure and its guard.
 - ``eco_route.rst``: runs 14 to 17, the router's patches that the fill
   stage's extraction dropped, and the routed ECO's detailed routes.
 - ``rtl_timing.rst``: runs rtl-timing-1 to rtl-timing-5, the RTL changes that the placed

@@ -11,8 +11,8 @@ OpenROAD-flow-scripts.
 
 ![Routed layout of mvpp](runs/routed_layout.png)
 
-The picture shows the signal wiring of run 24 on M2 to M7 (RTL 7c81edc, the
-flow of c5577b5): the input-row memory pairs in the west, the median-row pairs
+The picture shows the signal wiring of run 27 on M2 to M7 (RTL 7c81edc; run
+24's database, built by the flow of c5577b5, through the routing cleanup): the input-row memory pairs in the west, the median-row pairs
 in the middle, the fenced switched region with its six coarse-row memories in
 the north-east, and the median, smoothing and egress logic in the bands
 between them.
@@ -31,19 +31,27 @@ SS) and every SRAM's clock bound, and still misses its insertion budget
 (`signoff/pending`); the sixth, run 26, balanced the tree again on a global
 route at the end of the tree step, gained 4 ps in the latest leaf at global
 routing and failed in the global-route step's legalization
-(`runs/clock_grt_balance.rst`). The router's own count after the routed ECO is 366
-violations on M2 and M3, which the sign-off's routing and DRC checks do not
-find; its cause is not yet fixed. Details are in `runs/clock_balance.rst`;
-earlier runs are listed in `runs/index.rst`.
+(`runs/clock_grt_balance.rst`). Details are in `runs/clock_balance.rst`.
+
+Run 24's routed ECO had left 366 violations in the router's own count, which
+the router's later iterations did not clear with the wires around them in
+place. Run 27 is run 24's routed database through a routing cleanup stage
+(`flow/route_clean.tcl`, `make flow-route-clean`): the 231 signal nets that
+the violations name lose their wires, get new global routes and are routed
+again, and the router then counted 0 violations after four iterations
+(`runs/route_clean.rst`). Its netlist is run 24's, and its whole sign-off run
+gave SIGNOFF PASS with 29 checks, the record of the main figures among them.
+Earlier runs are listed in `runs/index.rst`.
 
 ## Targets and results
 
-Figures are those of run 24 (RTL 7c81edc, the flow of c5577b5; recorded in
-9858c81 and the commits after it) unless the row names another source.
+Figures are those of run 27 (RTL 7c81edc; run 24's database, built by the
+flow of c5577b5, through the routing cleanup stage of this commit) unless the
+row names another source.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | vclk 1.188 GHz (841.7 ps) at SS, 0.63 V, 100 C, 25 ps setup uncertainty, 5% OCV | setup WNS +7.7 ps in func_on, func_off and scan_capture, +428.3 ps in scan_shift (worst `u_median/stage_tag[234]` to `u_median/weight_s3[19]`, `runs/run24_worst_paths.txt`) | sign-off |
+| clock | vclk 1.188 GHz (841.7 ps) at SS, 0.63 V, 100 C, 25 ps setup uncertainty, 5% OCV | setup WNS +7.6 ps in func_on, func_off and scan_capture, +428.1 ps in scan_shift (worst `u_median/stage_tag[234]` to `u_median/weight_s3[19]`; run 24's paths, +7.7 ps, in `runs/run24_worst_paths.txt`) | sign-off |
 | hold | 8 ps uncertainty, fast corner | WNS +0.7 ps at FF in every mode (`u_ml_fwd/assembly[132]` to `u_ml_fwd/u_ram1/write_data_q[35]`) | sign-off |
 | throughput | a block row of both fields within 8,800 cycles | 7,688 cycles in the densest period with a field end | sign-off bench |
 | latency | at most 30 cycles, fixed, same in both functional modes | 30 cycles in every run | sign-off bench |
@@ -52,11 +60,11 @@ Figures are those of run 24 (RTL 7c81edc, the flow of c5577b5; recorded in
 | utilization | 53% of the area free of macros, every zone at or below 65% | 54.4%; zones 54.9%, 56.6%, 60.4% and 36.4% (region) | `scripts/check_utilization.tcl` |
 | Vt mix | SLVT at most 25% of cells | 0% (LVT 29,323, RVT 59,277) | `scripts/check_vt_share.tcl` |
 | layers | signals on M1 to M7, M8 and M9 for power | no signal shape above M7 | sign-off |
-| routing | clean | detailed route at 0 violations; the routed ECO's routes left 366 router-reported violations (M2, M3) that the cleanup route did not clear; the sign-off's routing check (6 of 6) and DRC pass | flow, sign-off |
+| routing | clean | detailed route at 0 violations; the routed ECO's routes left 366, which the routing cleanup stage took to 0; the sign-off's routing check (6 of 6) and DRC pass | flow, sign-off |
 | DRC, LVS | no class of error beyond a stock block's | both pass (DRC on 106 of 529 windows; LVS traces metal to the cells' pins, since ASAP7 has no LVS deck) | sign-off |
 | data slew | 0.32 ns at SS | no pin over the limit (worst 0.284 ns) | sign-off |
 | clock slew | 60 ps at TT on clock pins | worst 41.5 ps | sign-off |
-| clock tree | built from a plan, skew and insertion within the specification's budgets (50.5 ps and 336.7 ps at SS) | built from a plan (`flow/clock_plan.tcl`); register arrival 347.9 to 384.2 ps at SS: skew 36.4 ps met, **insertion missed** (six attempts, `signoff/pending`); every SRAM 44.0 to 69.7 ps ahead of the registers' mean, within the script's 0 to 100 ps | `scripts/check_clock_tree.tcl` on the sign-off's parasitics |
+| clock tree | built from a plan, skew and insertion within the specification's budgets (50.5 ps and 336.7 ps at SS) | built from a plan (`flow/clock_plan.tcl`); register arrival 347.9 to 384.2 ps at SS: skew 36.3 ps met, **insertion missed** (six attempts, `signoff/pending`); every SRAM 44.0 to 69.5 ps ahead of the registers' mean, within the script's 0 to 100 ps | `scripts/check_clock_tree.tcl` on the sign-off's parasitics |
 | scan | full scan, eight chains | 13,303 scan flops on eight chains, each shifted in simulation of the final netlist, test protocol asserted | `scripts/scan_shift.py` |
 | testbench | self-checking against the model | 15 of 15 items on the RTL and 22 of 22 in the gate-level simulation of the synthesised and final netlists | sign-off |
 | mutants | the sign-off command's bars | 29 of 30 caught, 19 of 20 control mutants | sign-off |
@@ -64,32 +72,31 @@ Figures are those of run 24 (RTL 7c81edc, the flow of c5577b5; recorded in
 | IR drop | at most 2.4% static | VDD 1.74%, VDD_SW 1.62%, VSS 2.22% (at the coarse-row SRAM in the fence's north-east corner) | sign-off |
 | power-cycle proof | four-state netlist simulation across a VDD_SW cut | passes on the final netlist: nothing unknown past the clamps, every output as the model gives it | `scripts/power_cycle.py` |
 | power | reported | 172.1 mW on the workload | sign-off |
-| sign-off | SIGNOFF PASS in every mode | SIGNOFF PASS, 28 checks | sign-off |
-| release | `signoff run --release` | SIGNOFF PASS, 29 checks, the record of the main figures among them | release run |
+| sign-off | SIGNOFF PASS in every mode | SIGNOFF PASS, 29 checks, the record of the main figures among them | sign-off |
+| release | `signoff run --release` | run 24: SIGNOFF PASS, 29 checks (tag `v1.2`); not yet run on run 27 | release run |
 
 ## Status
 
 Closed: the specification, interface, design review, reference model, the
 frozen RTL and its testbench, mutants and coverage; the constraints of all
 four modes with the test protocol of `scan_en` and `scan_mode` asserted in
-the scan simulation; the locked outline; the whole sign-off of run 24 (setup
+the scan simulation; the locked outline; the whole sign-off of run 27 (setup
 and hold in all four modes, data and clock slew, routing, DRC, LVS, static
 drop on every supply, the RTL comparison, equivalence, crossings, the
-gate-level bench and every goal) and its release run; the power-cycle proof,
-scan shift of the final netlist, four-state reset, region supply, SLVT and
-zone checks on run 24's final database; the clock tree's skew budget and the
-SRAMs' clock bound; the hand-off views of run 24, each checked.
+gate-level bench, every goal and the record of the main figures); the
+router's own count, 0 after the routing cleanup stage; scan shift of the
+final netlist, region supply, SLVT and zone checks on run 27's final
+database; the power-cycle proof and four-state reset on the same netlist
+(run 24's, which run 27 keeps); the clock tree's skew budget and the SRAMs'
+clock bound; the release run of run 24 (tag `v1.2`); the hand-off views of
+run 27, each checked.
 
 Open:
 
-- the clock tree's insertion budget (384.2 ps against 336.7 ps at SS, run
-  24), after six attempts; `signoff/pending` holds it as the project's own
-  item with its figure, cause and next step. `make own-checks` fails on it,
-  and on nothing else in run 24.
-- the router's own count of 366 violations on M2 and M3 after the routed
-  ECO's routes (run 24), of which the sign-off's routing and DRC checks find
-  none; the ECO's incremental routes among the supply rails leave them, and
-  the cleanup route does not clear them. The cause is not yet fixed.
+- the clock tree's insertion budget (384.2 ps against 336.7 ps at SS, runs
+  24 and 27), after six attempts; `signoff/pending` holds it as the
+  project's own item with its figure, cause and next step. `make own-checks`
+  fails on it, and on nothing else in run 27.
 
 ## Hand-off
 
@@ -100,16 +107,20 @@ func_on, func_off, scan_shift and scan_capture at SS and FF, the final
 netlist with and without supply pins, SPEF at both corners, the SDC of each
 mode and the UPF (`flow/mvpp.upf`). Each model is written in an OpenROAD
 session of its own, one mode at one corner. `doc/integration.rst` describes
-the block for chip integration with run 24's figures, and `runs/handoff.rst`
-records the views' checks on runs 21, 22 and 24.
+the block for chip integration with run 27's figures, and `runs/handoff.rst`
+records the views' checks on runs 21, 22, 24 and 27.
 
 ## Release
 
 The release run, `signoff run signoff/mvpp.toml --release`, judged run 24's
-final database, built by the flow of c5577b5. This commit's flow differs
-from it in options that are off by default, in log messages, and in allowing up to four
-retries of the routed ECO's route where run 24 needed one; it has not itself
-been run to GDS. Its verdict was SIGNOFF PASS: 29 checks passed, the comparison of
+final database, built by the flow of c5577b5. Run 27, the current final
+database, is that database through this commit's routing cleanup stage, with
+the same netlist; its whole sign-off run passed with the record check, and
+no release run has judged it. Between c5577b5 and this commit the flow
+differs in options that are off by default, in log messages, in allowing up
+to four retries of the routed ECO's route where run 24 needed one, in the
+routing cleanup stage and in the legalization guard for cells outside the
+core; it has not been run from synthesis to GDS as a whole. Its verdict was SIGNOFF PASS: 29 checks passed, the comparison of
 the main figures with `runs/signoff.csv` among them. The tag `v1.2` marks the
 commit that carries this record. Version 1.1 (tag `v1.1`) was run 21, and
 version 1.0 (tag `v1.0`) a hand-off of run 18, which was not signed off. The
@@ -151,6 +162,7 @@ of a30fa68 with an empty HOME.
 | `make flow-check` | the flow's own checks of the placed database (`scripts/check_*.tcl`): floorplan, scan chains, region supply | printed |
 | `make ci` | `make test`, then `make ci-flow`: the flow through placement, `early`, `placed`, `flow-check` and `scan-shift` | |
 | `make signoff` | every flow stage to GDS, `signoff run` on the final database, then `own-checks`, `reset-xcheck` and `power-cycle` | `build/signoff/mvpp-final`, `build/own_checks` |
+| `make flow-route-clean` | the routing cleanup stage on the routed, filled database: each net that the ECO step's last route left in violation is routed again from a new global route (`flow/route_clean.tcl`); part of `make flow-final` | `5_4_route_clean.odb`, copied to `5_route.odb` |
 | `make own-checks` | utilization by zone, SLVT share, region supply, clock tree, its skew and insertion budgets and SRAM clock arrival, scan shift of the final database | printed, `build/own_checks` |
 | `make power-cycle` | the four-state power-cycle simulation of the final netlist | `build/own_checks/power_cycle` |
 | `make own-checks-bad-layouts` | the layout checks on generated bad databases, where each must fail | `build/own_checks/bad_layouts` |
