@@ -109,6 +109,16 @@ place was not read, and the cause was not found. Run 24's global-route step lega
 without a failure. The retry and the preference were taken out again; the
 naming of the moved cells stays.
 
+After this record, one more run of the step, with the failed state saved by
+an uncommitted edit, gave ``dpl_failed.odb``. There ``wire16984``, a BUFx12
+that ``repair_design`` put on a long net (from ``wire16985`` at (12.5, 138.2)
+to a register at (85.1, 218.4)), has its origin at (5.562, 224.640) um: on
+the core's top edge, wholly above the last row. The legalizer alone failed on
+it again; with the cell moved two rows down, and again with the guard that
+now runs ahead of every legalization (``legalize_core_outsiders``), it
+legalized, 32.0 um away (run record, Run 27: the routing cleanup on the
+routed ECO). The step was not run again with the guard.
+
 Results and what follows
 ========================
 
