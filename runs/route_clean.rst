@@ -106,6 +106,9 @@ clamps pass; scan shift of the final netlist through all eight chains
 registers 347.9 to 384.2 ps at SS, skew 36.3 ps (budget 50.5 ps), the 14
 SRAMs 44.0 to 69.5 ps ahead of the registers' mean; insertion 384.2 ps
 against 336.7 ps, missed as in run 24, and the target's only failure.
+``make power-cycle`` on run 27's final netlist passed: VDD_SW cut and
+restored mid-stream, nothing unknown past the three clamps, every output as
+the model gives it.
 
 ``make handoff`` rebuilt every view from run 27's final database with the
 sign-off run's extraction, and every check passed: LEF (110 pins, 11, 2 and

@@ -85,9 +85,8 @@ and hold in all four modes, data and clock slew, routing, DRC, LVS, static
 drop on every supply, the RTL comparison, equivalence, crossings, the
 gate-level bench, every goal and the record of the main figures); the
 router's own count, 0 after the routing cleanup stage; scan shift of the
-final netlist, region supply, SLVT and zone checks on run 27's final
-database; the power-cycle proof and four-state reset on the same netlist
-(run 24's, which run 27 keeps); the clock tree's skew budget and the SRAMs'
+final netlist, region supply, SLVT and zone checks and the power-cycle
+proof on run 27's final database; the four-state reset check of the RTL; the clock tree's skew budget and the SRAMs'
 clock bound; the release run of run 24 (tag `v1.2`); the hand-off views of
 run 27, each checked.
 
