@@ -615,8 +615,11 @@ put ahead of whole branches stay, although routing the nets above the leaves
 on M6 and M7 shortens the long gated branches more than the tree step's
 estimate, with every clock wire on M5, foresaw. Balancing those branches
 again on the routed extraction as well (``CLOCK_ECO_BALANCE = 2``) set the
-target 40 ps earlier in run 25, but its hold repair and route failed, so the
-flow keeps the leaves' step alone (run records, Runs 24 and 25). Balancing
+target 40 ps earlier in run 25, but its hold repair and route failed; run 28
+routed it with the route's retries, and after the repairs and routes the
+registers stood at 302.5 to 359.0 ps on the ECO's extraction, 25 ps earlier
+at the latest but spread over more than the skew budget, so the flow keeps
+the leaves' step alone (run records, Runs 24 and 25, and Run 28). Balancing
 them on a global route at the end of the tree step instead
 (``CLOCK_GRT_BALANCE = 1``), where the global route's hold repair would see
 the final tree, showed that those pads are not what holds the latest leaves

@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 Runs 24 and 25: run 23 rebuilt, branches balanced again
-=====================================================
+=======================================================
 
 The machine that held run 23's databases was replaced, so run 23's flow
 (c5577b5) was built again from committed files (run 24). A reading of its
@@ -167,6 +167,57 @@ this record: ``flow/eco.tcl`` now routes again up to ``ECO_ROUTE_RETRIES``
 (4) times, each time on a pin not met before; no run has yet needed more
 than one retry with it. ``CLOCK_ECO_BALANCE`` stays at 1 in the committed
 flow, and the branch balance ahead of global routing is not yet written.
+
+Run 28: run 25's balance again, with the route's retries
+========================================================
+
+Run 28 repeats run 25 on the current flow: run 24's routed database
+(variant ``r28``) through the routed ECO with ``CLOCK_ECO_BALANCE = 2`` and
+``CLOCK_BRANCH_PADS_ADD = 1`` (as in run 25), where the ECO's route now
+retries DRT-1231 up to four times. Its first round balanced exactly as run
+25's (the same FLW-0995, FLW-0990 and FLW-0994 lines: latest own latency
+356.0 ps, 70 pads above the leaves off and 37 added, 57 leaf pads added and
+419 off), inserted the same 2,512 hold buffers and took the wires off the
+same 16,737 nets. Its route then went:
+
+- 19,590 and 1,060 violations, DRT-1231 on ``u_smooth/carried_x[26]`` (as
+  in run 25); retry 1: 20,393 and 1,877, DRT-1231 on
+  ``u_consistency/sum_y[3]`` (SI, where run 25 stopped); retry 2: 20,812,
+  2,302, 1,783, 1,244 and then 1,231 over its last nine iterations;
+- after round 1: setup WNS -2.2 ps, hold WNS -11.3 ps; round 2: 163 hold
+  buffers on 171 endpoints, 1,729 nets routed again, 1,231 violations left;
+  setup WNS +7.0 ps, hold WNS +3.8 ps, no slew or capacitance violation;
+- the cleanup route on the existing wires: 1,231 left. The step took 3 h 25
+  min (21.8 GB peak) on 14 threads.
+
+The clock script on the ECO's own extraction (``5_3_eco_clean.spef`` for
+both corners, on ``5_3_fillcell.odb``; on run 24's database the same reading
+gives 347.9 to 384.2 ps, as its sign-off parasitics do) read the registers
+at 302.5 to 359.0 ps at SS: insertion 359.0 ps, 25.2 ps earlier than run 24
+and still over the budget of 336.7 ps, and a spread of 56.5 ps, over the
+skew budget of 50.5 ps that run 24 meets. The 14 SRAMs stand 19.0 to 73.0 ps
+ahead of the registers' mean, within their bound.
+
+``make clock-paths`` on the same database and extraction shows why: the
+latest branch behind a clock gate, through ``u_median/g_stage_gate[3]`` (the
+gate at (66.3, 137.7) um, its tile buffer ``clkplan_g_l2_894`` 54 um away at
+(12.4, 98.5) um), reaches its register at 342.6 ps with no pad on it, over
+the budget on its own (run 24's latest such branch: 327.0 ps less pads, on
+its sign-off parasitics). The ungated branches end by 319.5 ps without pads.
+The balance aimed at about 333 ps midway on the extraction before the
+round's repair; after the repairs and the routes of both rounds the
+registers came out at 302.5 to 359.0 ps, and the latest gated branch by
+itself is over the budget. The leaves were not compared one by one with the
+balance's expectation.
+
+Run 28 is stopped after the routing cleanup stage (run record, Run 27: the
+routing cleanup on the routed ECO, which also ran here; see below), with no
+fill, GDS or sign-off run: with both budgets missed on an extraction that
+equals the sign-off's on run 24, it cannot replace run 27. ``CLOCK_ECO_BALANCE``
+stays at 1. The insertion budget stays open after seven attempts: the latest
+branches behind the wide clock gates are themselves at 327 to 343 ps, so a
+balance of the present tree cannot meet 336.7 ps with a margin; faster gated
+branches are needed first.
 
 Run 24: own checks, hand-off and release
 ========================================

@@ -67,8 +67,8 @@ rtl-timing-5  rtl-timing  detailed place    224.5 x 224.1   -20.2       -0.06   
 23            r23         detailed route,   224.5 x 222.5   not read    not read    not read   0           0          not read     run 23a's placement, upper clock
                           ECO stopped                                                                                              nets on M6 to M7; rebuilt as
                                                                                                                                    run 24, c5577b5, 7c81edc
-24            main        GDS, routed ECO,  224.5 x 222.5   +7.7        0.0         +0.7       0           366 (sign-  12,547       run 23's flow (c5577b5) rebuilt
-                          SIGNOFF PASS,                                                            off passed)                     from synthesis, 7c81edc;
+24            main        GDS, routed ECO,  224.5 x 222.5   +7.7        0.0         +0.7       0           366 (see    12,547       run 23's flow (c5577b5) rebuilt
+                          SIGNOFF PASS,                                                                    record)                 from synthesis, 7c81edc;
                           release PASS                                                                                             release v1.2
 25            r25         routed ECO,       224.5 x 222.5   not read    not read    not read   0           not run    not read     run 24's route, branches
                           failed                                                                                                   balanced again in the ECO
@@ -85,6 +85,9 @@ rtl-timing-5  rtl-timing  detailed place    224.5 x 224.1   -20.2       -0.06   
 27            main        GDS, routing      224.5 x 222.5   +7.6        0.0         +0.7       0           0          12,547       run 24's routed database
                           cleanup,                                                                                                 through the routing cleanup
                           SIGNOFF PASS                                                                                             stage, 7c81edc
+28            r28         routed ECO,       224.5 x 222.5   +7.0 (ECO)  0.0 (ECO)   +3.8       0           1,231      not read     run 25's balance with the
+                          stopped                                                   (ECO)                                          route's retries; spread 56.5
+                                                                                                                                   ps, 7c81edc
 p11           p11         clock tree,       224.5 x 222.5   not read    not read    not read   not routed  not run    not read     taps at H-tree level 2 on run
                           failed                                                                                                   24's placement (DPL-0036)
 p10           r23         clock tree        224.5 x 222.5   not read    not read    not read   not routed  not run    not read     gate lift 1 on run 22's
@@ -155,7 +158,9 @@ Records:
   picture and worst paths (``run24_worst_paths.txt``); where its tree's latest arrival
   comes from (``make clock-paths``); run 25, the branches balanced again in
   the routed ECO (target 356.0 ps against 395.9 ps in late arrivals), whose
-  ECO route failed on DRT-1231.
+  ECO route failed on DRT-1231; run 28, the same balance routed with the
+  route's retries (registers at 302.5 to 359.0 ps on the ECO's extraction,
+  spread 56.5 ps), stopped before sign-off.
 - ``clock_grt_balance.rst``: runs 26a, 26b and 26, the planned tree balanced
   again on a global route ahead of the repair (the latest leaf 4 ps earlier,
   the leaves' spread 31.6 ps; failed in the global-route step's

@@ -27,11 +27,15 @@ all four modes, and the release run on the same database SIGNOFF PASS with
 29, the comparison of the main figures with `runs/signoff.csv` among them.
 The tree meets the specification's skew budget (36.4 ps against 50.5 ps at
 SS) and every SRAM's clock bound, and still misses its insertion budget
-(384.2 ps against 336.7 ps), which stays open after six attempts
+(384.2 ps against 336.7 ps), which stays open after seven attempts
 (`signoff/pending`); the sixth, run 26, balanced the tree again on a global
 route at the end of the tree step, gained 4 ps in the latest leaf at global
 routing and failed in the global-route step's legalization
-(`runs/clock_grt_balance.rst`). Details are in `runs/clock_balance.rst`.
+(`runs/clock_grt_balance.rst`); the seventh, run 28, repeated run 25's
+balance of the branches in the routed ECO, now routed with the route's
+retries: its registers came out 25 ps earlier at the latest but spread over
+56.5 ps, past the skew budget, on the ECO's extraction, and it was stopped
+before sign-off. Details are in `runs/clock_balance.rst`.
 
 Run 24's routed ECO had left 366 violations in the router's own count, which
 the router's later iterations did not clear with the wires around them in
@@ -64,7 +68,7 @@ row names another source.
 | DRC, LVS | no class of error beyond a stock block's | both pass (DRC on 106 of 529 windows; LVS traces metal to the cells' pins, since ASAP7 has no LVS deck) | sign-off |
 | data slew | 0.32 ns at SS | no pin over the limit (worst 0.284 ns) | sign-off |
 | clock slew | 60 ps at TT on clock pins | worst 41.5 ps | sign-off |
-| clock tree | built from a plan, skew and insertion within the specification's budgets (50.5 ps and 336.7 ps at SS) | built from a plan (`flow/clock_plan.tcl`); register arrival 347.9 to 384.2 ps at SS: skew 36.3 ps met, **insertion missed** (six attempts, `signoff/pending`); every SRAM 44.0 to 69.5 ps ahead of the registers' mean, within the script's 0 to 100 ps | `scripts/check_clock_tree.tcl` on the sign-off's parasitics |
+| clock tree | built from a plan, skew and insertion within the specification's budgets (50.5 ps and 336.7 ps at SS) | built from a plan (`flow/clock_plan.tcl`); register arrival 347.9 to 384.2 ps at SS: skew 36.3 ps met, **insertion missed** (seven attempts, `signoff/pending`); every SRAM 44.0 to 69.5 ps ahead of the registers' mean, within the script's 0 to 100 ps | `scripts/check_clock_tree.tcl` on the sign-off's parasitics |
 | scan | full scan, eight chains | 13,303 scan flops on eight chains, each shifted in simulation of the final netlist, test protocol asserted | `scripts/scan_shift.py` |
 | testbench | self-checking against the model | 15 of 15 items on the RTL and 22 of 22 in the gate-level simulation of the synthesised and final netlists | sign-off |
 | mutants | the sign-off command's bars | 29 of 30 caught, 19 of 20 control mutants | sign-off |
@@ -93,7 +97,7 @@ run 27, each checked.
 Open:
 
 - the clock tree's insertion budget (384.2 ps against 336.7 ps at SS, runs
-  24 and 27), after six attempts; `signoff/pending` holds it as the
+  24 and 27), after seven attempts; `signoff/pending` holds it as the
   project's own item with its figure, cause and next step. `make own-checks`
   fails on it, and on nothing else in run 27.
 
