@@ -210,9 +210,9 @@ registers came out at 302.5 to 359.0 ps, and the latest gated branch by
 itself is over the budget. The leaves were not compared one by one with the
 balance's expectation.
 
-Run 28 is stopped after the routing cleanup stage (run record, Run 27: the
-routing cleanup on the routed ECO, which also ran here; see below), with no
-fill, GDS or sign-off run: with both budgets missed on an extraction that
+Run 28 is stopped after the routing cleanup stage, which took its 1,231
+violations to 0 (run record, Run 27: the routing cleanup on the routed ECO),
+with no fill, GDS or sign-off run: with both budgets missed on an extraction that
 equals the sign-off's on run 24, it cannot replace run 27. ``CLOCK_ECO_BALANCE``
 stays at 1. The insertion budget stays open after seven attempts: the latest
 branches behind the wide clock gates are themselves at 327 to 343 ps, so a

@@ -72,6 +72,18 @@ uses the same numbers.
 The final netlist of run 27 is the same as run 24's (``6_final.v`` compared
 byte for byte): the stage moves no cell.
 
+The same stage on run 28
+========================
+
+Run 28's routed ECO (run record, Run 28: run 25's balance again, with the
+route's retries) left 1,231 violations after its rounds and the cleanup
+route on the existing wires (494 on M2, 487 on M3, 87 on M4, 98 on V3 to
+V6; a supply net on one side of 367). The stage took the wires off 480
+signal nets, and the router counted 4,134, 459, 183, 5 and 0 over five
+iterations: 0 after one pass, 17.3 minutes of detailed routing and about
+23 minutes for the stage, on 14 threads. Run 28 went no further (no fill,
+GDS or sign-off).
+
 Sign-off, own checks and hand-off
 =================================
 
