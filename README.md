@@ -43,7 +43,8 @@ place. Run 27 is run 24's routed database through a routing cleanup stage
 (`flow/route_clean.tcl`, `make flow-route-clean`): the 231 signal nets that
 the violations name lose their wires, get new global routes and are routed
 again, and the router then counted 0 violations after four iterations
-(`runs/route_clean.rst`). Its netlist is run 24's, and its whole sign-off run
+(`runs/route_clean.rst`; on run 28's routed ECO the same stage took 1,231
+violations to 0). Its netlist is run 24's, and its whole sign-off run
 gave SIGNOFF PASS with 29 checks, the record of the main figures among them.
 Earlier runs are listed in `runs/index.rst`.
 
@@ -153,8 +154,8 @@ the flow through placement and fails on an unconstrained endpoint, a constraint
 that matches nothing, an illegal placement or macro, or a supply pin off its
 grid, and holds the placed design to the floorplan and scan targets.
 
-On this machine (15 cores) CI took 19.4 minutes (1,165 s) from a clean clone
-of a30fa68 with an empty HOME.
+On this machine (15 cores) CI took 24 minutes from a clean clone of 9436a7c
+with an empty HOME, beside a routed ECO on 14 threads.
 
 | target | what it runs | results |
 |---|---|---|
