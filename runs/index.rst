@@ -67,7 +67,7 @@ rtl-timing-5  rtl-timing  detailed place    224.5 x 224.1   -20.2       -0.06   
 23            r23         detailed route,   224.5 x 222.5   not read    not read    not read   0           0          not read     run 23a's placement, upper clock
                           ECO stopped                                                                                              nets on M6 to M7; rebuilt as
                                                                                                                                    run 24, c5577b5, 7c81edc
-24            main        GDS, routed ECO,  224.5 x 222.5   +7.7        0.0         +0.7       0           366 (see    12,547       run 23's flow (c5577b5) rebuilt
+24            main        GDS, routed ECO,  224.5 x 222.5   +7.7        0.0         +0.7       0           366 (see   12,547       run 23's flow (c5577b5) rebuilt
                           SIGNOFF PASS,                                                                    record)                 from synthesis, 7c81edc;
                           release PASS                                                                                             release v1.2
 25            r25         routed ECO,       224.5 x 222.5   not read    not read    not read   0           not run    not read     run 24's route, branches
@@ -84,7 +84,8 @@ rtl-timing-5  rtl-timing  detailed place    224.5 x 224.1   -20.2       -0.06   
                                                                                                                                    after repair, 7c81edc
 27            main        GDS, routing      224.5 x 222.5   +7.6        0.0         +0.7       0           0          12,547       run 24's routed database
                           cleanup,                                                                                                 through the routing cleanup
-                          SIGNOFF PASS                                                                                             stage, 7c81edc
+                          SIGNOFF PASS,                                                                                            stage, 7c81edc;
+                          release PASS                                                                                             release v1.3
 28            r28         routed ECO,       224.5 x 222.5   +7.0 (ECO)  0.0 (ECO)   +3.8       0           1,231      not read     run 25's balance with the
                           stopped                                                   (ECO)                                          route's retries; spread 56.5
                                                                                                                                    ps, 7c81edc

@@ -131,6 +131,10 @@ clamps), the ports of all eight models (worst setup slack 82.2 ps at
 277.2 to 375.0 ps at SS (registers' mean 351.8 ps) and 177.8 to 251.5 ps at
 FF (228.4 ps); pm_clk's are unchanged (44.3 to 45.3 ps and 27.6 to 28.1 ps).
 
+The release run, ``signoff run signoff/mvpp.toml -j 13 --release`` on cores 0
+to 12 (29 minutes), judged the same database and gave SIGNOFF PASS with the
+same 29 checks and figures.
+
 Legalization of a cell outside the core
 =======================================
 

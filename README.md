@@ -78,7 +78,7 @@ row names another source.
 | power-cycle proof | four-state netlist simulation across a VDD_SW cut | passes on the final netlist: nothing unknown past the clamps, every output as the model gives it | `scripts/power_cycle.py` |
 | power | reported | 172.1 mW on the workload | sign-off |
 | sign-off | SIGNOFF PASS in every mode | SIGNOFF PASS, 29 checks, the record of the main figures among them | sign-off |
-| release | `signoff run --release` | run 24: SIGNOFF PASS, 29 checks (tag `v1.2`); not yet run on run 27 | release run |
+| release | `signoff run --release` | SIGNOFF PASS, 29 checks, the record of the main figures among them (tag `v1.3`) | release run |
 
 ## Status
 
@@ -92,7 +92,7 @@ gate-level bench, every goal and the record of the main figures); the
 router's own count, 0 after the routing cleanup stage; scan shift of the
 final netlist, region supply, SLVT and zone checks and the power-cycle
 proof on run 27's final database; the four-state reset check of the RTL; the clock tree's skew budget and the SRAMs'
-clock bound; the release run of run 24 (tag `v1.2`); the hand-off views of
+clock bound; the release run of run 27 (tag `v1.3`); the hand-off views of
 run 27, each checked.
 
 Open:
@@ -116,20 +116,20 @@ records the views' checks on runs 21, 22, 24 and 27.
 
 ## Release
 
-The release run, `signoff run signoff/mvpp.toml --release`, judged run 24's
-final database, built by the flow of c5577b5. Run 27, the current final
-database, is that database through this commit's routing cleanup stage, with
-the same netlist; its whole sign-off run passed with the record check, and
-no release run has judged it. Between c5577b5 and this commit the flow
-differs in options that are off by default, in log messages, in allowing up
-to four retries of the routed ECO's route where run 24 needed one, in the
-routing cleanup stage and in the legalization guard for cells outside the
-core; it has not been run from synthesis to GDS as a whole. Its verdict was SIGNOFF PASS: 29 checks passed, the comparison of
-the main figures with `runs/signoff.csv` among them. The tag `v1.2` marks the
-commit that carries this record. Version 1.1 (tag `v1.1`) was run 21, and
-version 1.0 (tag `v1.0`) a hand-off of run 18, which was not signed off. The
-clock tree's insertion budget is a target of the project's own that version
-1.2 still misses (384.2 ps against 336.7 ps).
+The release run, `signoff run signoff/mvpp.toml --release` (13 cores, 29
+minutes), judged run 27's final database: run 24's, built by the flow of
+c5577b5, through this commit's routing cleanup stage. Its verdict was
+SIGNOFF PASS: 29 checks passed, the comparison of the main figures with
+`runs/signoff.csv` among them. The tag `v1.3` marks the commit that carries
+this record. Between c5577b5 and this commit the flow differs in options
+that are off by default, in log messages, in allowing up to four retries of
+the routed ECO's route where run 24 needed one, in the routing cleanup stage
+and in the legalization guard for cells outside the core; it has not been
+run from synthesis to GDS as a whole. Version 1.2 (tag `v1.2`) was run 24,
+version 1.1 (tag `v1.1`) run 21, and version 1.0 (tag `v1.0`) a hand-off of
+run 18, which was not signed off. The clock tree's insertion budget is a
+target of the project's own that version 1.3 still misses (384.2 ps against
+336.7 ps).
 
 ## Tools
 
