@@ -12,10 +12,11 @@ OpenROAD-flow-scripts.
 ![Routed layout of mvpp](runs/routed_layout.png)
 
 The picture shows the signal wiring of run 27 on M2 to M7 (RTL 7c81edc; run
-24's database, built by the flow of c5577b5, through the routing cleanup): the input-row memory pairs in the west, the median-row pairs
-in the middle, the fenced switched region with its six coarse-row memories in
-the north-east, and the median, smoothing and egress logic in the bands
-between them.
+24's database, built by the flow of c5577b5, through the routing cleanup):
+the input-row memory pairs in the west, the median-row pairs in the middle,
+the fenced switched region with its six coarse-row memories in the
+north-east, and the median, smoothing and egress logic in the bands between
+them.
 
 Run 24 built the frozen RTL from synthesis with a clock tree built from a
 plan (`flow/clock_plan.tcl`) in place of the tree builder's: a trunk, a
@@ -44,8 +45,9 @@ place. Run 27 is run 24's routed database through a routing cleanup stage
 the violations name lose their wires, get new global routes and are routed
 again, and the router then counted 0 violations after four iterations
 (`runs/route_clean.rst`; on run 28's routed ECO the same stage took 1,231
-violations to 0). Its netlist is run 24's, and its whole sign-off run
-gave SIGNOFF PASS with 29 checks, the record of the main figures among them.
+violations to 0). Its netlist is run 24's, and its whole sign-off run and
+its release run (tag `v1.3`) each gave SIGNOFF PASS with 29 checks, the
+record of the main figures among them.
 Earlier runs are listed in `runs/index.rst`.
 
 ## Targets and results
