@@ -15,7 +15,7 @@ PLACED = $(FLOW_RESULTS)/3_place.odb
 FINAL = $(FLOW_RESULTS)/6_final.odb
 SIGNOFF_FINAL = $(SIGNOFF_WORK)/mvpp-final
 
-.PHONY: test validate ci ci-flow early placed signoff own-checks power-cycle reset-xcheck scan-shift own-checks-bad-inputs clock-paths \
+.PHONY: test validate ci ci-flow early placed signoff signoff-own-checks own-checks power-cycle reset-xcheck scan-shift own-checks-bad-inputs clock-paths \
         own-checks-bad-layouts drop-map
 
 test: validate
@@ -56,8 +56,13 @@ placed: flow-place
 signoff: flow-final
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_CORES) --out $(SIGNOFF_FINAL) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) own-checks reset-xcheck power-cycle || status=1; \
+	$(MAKE) signoff-own-checks || status=1; \
 	exit $$status
+
+# the project's own checks of the final database, the four-state reset check
+# and the power-cycle proof; -k runs each of them when an earlier one failed
+signoff-own-checks:
+	$(MAKE) -k own-checks reset-xcheck power-cycle
 
 # The clock-tree check reads the sign-off run's parasitics when they exist,
 # and estimates them from placement otherwise.

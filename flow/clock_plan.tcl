@@ -43,12 +43,22 @@ set ::plan_fanout [expr {[info exists ::env(CLOCK_PLAN_FANOUT)] ? $::env(CLOCK_P
 # buffer stage out of every branch
 set ::plan_tap_level [expr {[info exists ::env(CLOCK_PLAN_TAP_LEVEL)] ? $::env(CLOCK_PLAN_TAP_LEVEL) : 3}]
 set ::plan_tap_leaves [expr {[info exists ::env(CLOCK_PLAN_TAP_LEAVES)] ? $::env(CLOCK_PLAN_TAP_LEAVES) : 1}]
-set ::plan_gate_cell [expr {[info exists ::env(CLOCK_PLAN_GATE_CELL)] ? $::env(CLOCK_PLAN_GATE_CELL) : "ICGx8DC_ASAP7_75t_L"}]
+# Vt flavour of every cell of the planned tree (L for LVT, SL for SLVT): the
+# buffers, the clock gates and their clones, the pads and the SRAMs' clock
+# buffers (cts.tcl). The flow keeps SLVT out of synthesis and repair
+# (DONT_USE_CELLS), so SLVT cells come only from here.
+set ::plan_vt [expr {[info exists ::env(CLOCK_PLAN_VT)] ? $::env(CLOCK_PLAN_VT) : "L"}]
+set ::plan_gate_cell [expr {[info exists ::env(CLOCK_PLAN_GATE_CELL)] ? $::env(CLOCK_PLAN_GATE_CELL) : "ICGx8DC_ASAP7_75t_$::plan_vt"}]
+# 1 clones each clock gate at the leaves: every leaf cluster of a gate's
+# registers gets a clone of the gate in place of its leaf buffer, fed by its
+# tile's tap as an ungated leaf is (plan_gate_clones below)
+set ::plan_gate_leaves [expr {[info exists ::env(CLOCK_PLAN_GATE_LEAVES)] ? $::env(CLOCK_PLAN_GATE_LEAVES) : 0}]
+set ::plan_cloned_gates [dict create]
 set ::plan_gate_lift [expr {[info exists ::env(CLOCK_PLAN_GATE_LIFT)] ? $::env(CLOCK_PLAN_GATE_LIFT) : 0}]
 set ::plan_eco_balance [expr {[info exists ::env(CLOCK_ECO_BALANCE)] ? $::env(CLOCK_ECO_BALANCE) : 1}]
 set ::plan_macro_ahead [expr {[info exists ::env(CLOCK_PLAN_MACRO_AHEAD_PS)] ? $::env(CLOCK_PLAN_MACRO_AHEAD_PS) : 85.0}]
 set ::plan_gate_move [expr {[info exists ::env(CLOCK_PLAN_GATE_MOVE)] ? $::env(CLOCK_PLAN_GATE_MOVE) : 1}]
-set ::plan_pad_cell [expr {[info exists ::env(CLOCK_PLAN_PAD_CELL)] ? $::env(CLOCK_PLAN_PAD_CELL) : "BUFx4_ASAP7_75t_L"}]
+set ::plan_pad_cell [expr {[info exists ::env(CLOCK_PLAN_PAD_CELL)] ? $::env(CLOCK_PLAN_PAD_CELL) : "BUFx4_ASAP7_75t_$::plan_vt"}]
 set ::plan_pad_ps [expr {[info exists ::env(CLOCK_PLAN_PAD_PS)] ? $::env(CLOCK_PLAN_PAD_PS) : 31.0}]
 set ::plan_balance [expr {[info exists ::env(CLOCK_PLAN_BALANCE)] ? $::env(CLOCK_PLAN_BALANCE) : 1}]
 set ::plan_ndr [expr {[info exists ::env(CLOCK_PLAN_NDR)] ? $::env(CLOCK_PLAN_NDR) : 1}]
@@ -62,9 +72,9 @@ set ::plan_branch_add [expr {[info exists ::env(CLOCK_BRANCH_PADS_ADD)] ? $::env
 set ::plan_branch_span [expr {[info exists ::env(CLOCK_PLAN_BRANCH_SPAN_UM)] ? $::env(CLOCK_PLAN_BRANCH_SPAN_UM) : 60}]
 # buffers of levels 1 and 2 drive registers and short branches; the levels
 # above and the trunk drive wires of 40 um and more
-set ::plan_small BUFx12_ASAP7_75t_L
+set ::plan_small BUFx12_ASAP7_75t_$::plan_vt
 set ::plan_small_levels [expr {[info exists ::env(CLOCK_PLAN_SMALL_LEVELS)] ? $::env(CLOCK_PLAN_SMALL_LEVELS) : 2}]
-set ::plan_large BUFx24_ASAP7_75t_L
+set ::plan_large BUFx24_ASAP7_75t_$::plan_vt
 set ::plan_count 0
 
 # bisection of items {x y payload} along the longer side at the median,
@@ -262,6 +272,74 @@ proc plan_htree_at {level x y} {
   return [plan_htree_node $level $ix $iy]
 }
 
+# clock gate clones at the leaves
+# The gate's registers are cut into leaf clusters as the port's are. Each
+# cluster gets a clone of the gate (the gate itself for the first) at the
+# cluster's centre, with the gate's enable and test enable, and the clone's
+# clock input on the tap of the cluster's tile, so that a gated register has
+# the same stages above it as an ungated one: trunk, three H-tree levels, the
+# tap and the clone. The enable becomes an ordinary data net to every clone,
+# timed by the clones' setup checks. Clones of a switched gate join the
+# switched group. The gate's output net keeps the first cluster, and
+# ::plan_cloned_gates records the gate for the SRAM clocks of cts.tcl.
+proc plan_gate_clones {gate sinks switched tap_level clock_net} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::plan_gate_cell]
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set enable [[$gate findITerm ENA] getNet]
+  set test_enable [[$gate findITerm SE] getNet]
+  if {$enable == "NULL" || $test_enable == "NULL"} {
+    utl::error FLW 984 "Clock gate [$gate getName] has an unconnected enable or test enable."
+  }
+  dict set ::plan_cloned_gates [$gate_net getName] \
+    [list [$gate getName] $enable $test_enable $switched $clock_net]
+  set items {}
+  foreach iterm $sinks {
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    lappend items [list [expr {int($x)}] [expr {int($y)}] $iterm]
+  }
+  set clusters [plan_split $items $::plan_leaf_sinks [expr {$::plan_leaf_span * $::plan_dbu}]]
+  set index 0
+  foreach cluster $clusters {
+    set x 0
+    set y 0
+    foreach item $cluster {
+      set x [expr {$x + [lindex $item 0]}]
+      set y [expr {$y + [lindex $item 1]}]
+    }
+    lassign [plan_point [expr {$x / [llength $cluster]}] [expr {$y / [llength $cluster]}] $switched] x y
+    if {$index == 0} {
+      set clone $gate
+      if {[[$gate getMaster] getName] != $::plan_gate_cell} {
+        $gate swapMaster $master
+      }
+      set net $gate_net
+      [$gate findITerm CLK] disconnect
+    } else {
+      set clone [odb::dbInst_create $block $master "[$gate getName]_leaf$index"]
+      set net [odb::dbNet_create $block "clkplan_gate_leaf_${::plan_count}_net"]
+      incr ::plan_count
+      $net setSigType CLOCK
+      [$clone findITerm ENA] connect $enable
+      [$clone findITerm SE] connect $test_enable
+      [$clone findITerm GCLK] connect $net
+      foreach item $cluster {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      if {$switched} {
+        $::plan_group addInst $clone
+      }
+    }
+    [$clone findITerm CLK] connect [plan_htree_at $tap_level $x $y]
+    $clone setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - $y % 270}]
+    $clone setPlacementStatus PLACED
+    incr index
+  }
+  return [llength $clusters]
+}
+
 proc plan_clock_tree {port_name} {
   set block [ord::get_db_block]
   set ::plan_dbu [$block getDbUnitsPerMicron]
@@ -364,6 +442,7 @@ proc plan_clock_tree {port_name} {
   # H-tree level above adds one, so a gate whose own subtree has d levels
   # (the gate not counted) hangs on level tap_level + below_tap - (d + 1).
   set attached {}
+  set clones 0
   set gate_drivers [dict create]
   foreach gate $gates {
     set out [$gate findITerm GCLK]
@@ -379,6 +458,17 @@ proc plan_clock_tree {port_name} {
       lappend sinks $iterm
     }
     set switched [plan_switched $gate]
+    foreach iterm $sinks {
+      if {[plan_switched [$iterm getInst]] != $switched} {
+        utl::error FLW 982 "Clock gate [$gate getName] drives registers of the other supply."
+      }
+    }
+    if {$::plan_gate_leaves} {
+      set count [plan_gate_clones $gate $sinks $switched $tap_level $root_net]
+      lappend attached "[$gate getName]:$count"
+      incr clones $count
+      continue
+    }
     set leaves {}
     foreach {group nodes} [plan_leaves $sinks g] {
       if {$group != $switched} {
@@ -500,7 +590,7 @@ proc plan_clock_tree {port_name} {
   utl::info FLW 983 "Planned tree of $port_name: [llength $registers] registers on the port\
     under [dict size $by_tile] taps and $level2 level-2 buffers, [llength $gates] clock gates,\
     [dict size $::plan_htree] H-tree buffers, $wide nets at twice the spacing, [expr {$tap_level + $below_tap + 2}] buffer stages from the trunk to the port's registers;\
-    gates lifted by $::plan_gate_lift level(s) hang on levels [join $attached {, }]."
+    [expr {$::plan_gate_leaves ? "$clones gate clones at the leaves (gate:clones)" : "gates lifted by $::plan_gate_lift level(s) hang on levels"}] [join $attached {, }]."
 }
 
 # balancing
@@ -834,8 +924,10 @@ proc plan_rebalance {port_name} {
     if {![string match macro_clock_buffer_* [$inst getName]]} {
       continue
     }
+    # the SRAM's buffer, or its clone of a clock gate (cts.tcl)
+    set out [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
     set clock_pin ""
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    foreach iterm [[$out getNet] getITerms] {
       if {[[[$iterm getInst] getMaster] isBlock]} {
         set clock_pin [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       }

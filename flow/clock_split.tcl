@@ -114,9 +114,12 @@ foreach net [dict keys $long_leaves] {
   if {$driver == "NULL"} {
     continue
   }
+  # the leaf's driver: a buffer, or a clock gate's clone at the leaves
+  # (clock_plan.tcl), whose copies keep its enable and test enable
   set buffer [$driver getInst]
   set master [$buffer getMaster]
-  set input [$buffer findITerm A]
+  set is_gate [string match ICG* [$master getName]]
+  set input [$buffer findITerm [expr {$is_gate ? "CLK" : "A"}]]
   if {$input == "NULL" || [$input getNet] == "NULL" || [$net getBTerms] != ""} {
     continue
   }
@@ -149,8 +152,15 @@ foreach net [dict keys $long_leaves] {
     $leaf setSigType CLOCK
     $copy setLocation {*}[part_centre $part $master]
     $copy setPlacementStatus PLACED
-    [$copy findITerm A] connect [$input getNet]
-    [$copy findITerm Y] connect $leaf
+    if {$is_gate} {
+      [$copy findITerm CLK] connect [$input getNet]
+      [$copy findITerm ENA] connect [[$buffer findITerm ENA] getNet]
+      [$copy findITerm SE] connect [[$buffer findITerm SE] getNet]
+      [$copy findITerm GCLK] connect $leaf
+    } else {
+      [$copy findITerm A] connect [$input getNet]
+      [$copy findITerm Y] connect $leaf
+    }
     foreach sink $part {
       set iterm [lindex $sink 0]
       $iterm disconnect

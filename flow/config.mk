@@ -21,10 +21,11 @@ export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
 
 # libraries and corners
 # Synthesis maps at the slow corner. The flow then times and repairs both
-# corners, each with the typical-only macro views. SLVT is left out because
-# synthesis alone made 28% of the cells SLVT against a limit of 25%, and
-# repair would only add to that.
-export ASAP7_USE_VT    ?= LVT RVT
+# corners, each with the typical-only macro views. SLVT is loaded for the
+# clock tree alone (CLOCK_PLAN_VT): synthesis once made 28% of the cells SLVT
+# against a limit of 25%, and repair would only add to that, so every SLVT
+# cell is in DONT_USE_CELLS (flow.mk) and only the planned tree places them.
+export ASAP7_USE_VT    ?= LVT RVT SLVT
 export CORNER           = WC
 export CORNERS          = slow fast
 export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
@@ -108,6 +109,10 @@ export PRE_CTS_TCL             = $(FLOW_DIR)/cts.tcl
 # the leaves (3 for the builder's tree).
 export CLOCK_TREE_PLAN        ?= 1
 export CLOCK_MACRO_LEVELS     ?= 2
+# Vt flavour of the planned tree's cells (L or SL) and clock gates cloned at
+# the leaves (clock_plan.tcl, plan_gate_clones)
+export CLOCK_PLAN_VT          ?= L
+export CLOCK_PLAN_GATE_LEAVES ?= 0
 # 1 balances the planned tree's branches and leaves again on a global route at
 # the end of the tree step (clock_grt_balance.tcl). Run 26 took 30 pads off
 # above the leaves without their delay coming back, set the leaves' target

@@ -81,11 +81,22 @@ proc clock_tree_synthesis {args} {
     stock_clock_tree_synthesis {*}$args
   }
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set vt [expr {$::clock_tree_plan ? $::plan_vt : "L"}]
+  set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_$vt]
   set count 0
   foreach {iterm root} $::macro_clock_pins {
     set macro [$iterm getInst]
     lassign [lrange [$iterm getAvgXY] 1 2] x y
+    # An SRAM behind a clock gate that was cloned at the leaves gets a clone
+    # of its own in place of the buffer, fed from the port's tree as an
+    # ungated SRAM's buffer is.
+    set gate ""
+    set master $buffer_master
+    if {$::clock_tree_plan && [dict exists $::plan_cloned_gates $root]} {
+      set gate [dict get $::plan_cloned_gates $root]
+      set root [[lindex $gate 4] getName]
+      set master [[ord::get_db] findMaster $::plan_gate_cell]
+    }
     set nets [tree_nets $root]
     set leaves [lsearch -all -inline -exact -integer -index 2 $nets 1]
     if {[llength $leaves] == 0} {
@@ -95,12 +106,24 @@ proc clock_tree_synthesis {args} {
     set depth [expr {max(0, $leaf_depth - $::macro_clock_levels)}]
     lassign [nearest [lsearch -all -inline -exact -integer -index 1 $nets $depth] $x $y] distance feed
 
-    # buffer just outside the macro's pin edge
+    # buffer (or clone) just outside the macro's pin edge; the name stays
+    # macro_clock_buffer_N for both, which the routed balance looks for
     set buffer [odb::dbInst_create $block $master macro_clock_buffer_$count]
     set net [odb::dbNet_create $block macro_clock_$count]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
+    if {$gate == ""} {
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $net
+    } else {
+      lassign $gate gate_name enable test_enable switched
+      [$buffer findITerm CLK] connect $feed
+      [$buffer findITerm ENA] connect $enable
+      [$buffer findITerm SE] connect $test_enable
+      [$buffer findITerm GCLK] connect $net
+      if {$switched} {
+        [$block findGroup switched_cells] addInst $buffer
+      }
+    }
     $iterm connect $net
     set box [$macro getBBox]
     if {$x - [$box xMin] < [$box xMax] - $x} {
@@ -110,7 +133,7 @@ proc clock_tree_synthesis {args} {
     }
     $buffer setLocation $buffer_x [expr {$y - $y % 270}]
     $buffer setPlacementStatus PLACED
-    utl::info FLW 961 "[$macro getName] clocked through [$buffer getName] from [$feed getName]\
+    utl::info FLW 961 "[$macro getName] clocked through [$buffer getName][expr {$gate == "" ? "" : " (a clone of [lindex $gate 0])"}] from [$feed getName]\
       at depth $depth of $leaf_depth, [format %.1f [expr {$distance / 1000.0}]] um away"
     incr count
   }

@@ -10,6 +10,12 @@ estimate_parasitics -placement
 source $::env(FLOW_DIR)/clock_split.tcl
 estimate_parasitics -placement
 
+# The enables of clock gates cloned at the leaves now reach every clone: they
+# are buffered for slew, capacitance and fanout ahead of the timing repair.
+if {[info exists ::plan_gate_leaves] && $::plan_gate_leaves} {
+  repair_design_helper
+}
+
 # setup and hold repair at both corners
 repair_timing_helper
 detailed_placement

@@ -8,8 +8,9 @@ ROUTE_CPUS    ?= 0-13
 ROUTE_THREADS ?= 14
 
 # The platform sets DONT_USE_CELLS with '=', so the list only holds from make's
-# command line. DFFHQx4 goes in it because it has no scan twin.
-FLOW_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# command line. DFFHQx4 goes in it because it has no scan twin, and every SLVT
+# cell because only the planned clock tree may use them (config.mk).
+FLOW_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL
 
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/mvpp/$(FLOW_VARIANT)
 FLOW_MAKE     = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
