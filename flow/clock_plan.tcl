@@ -56,9 +56,10 @@ set ::plan_gate_leaves [expr {[info exists ::env(CLOCK_PLAN_GATE_LEAVES)] ? $::e
 set ::plan_cloned_gates [dict create]
 # most loads on one tap: a tap tile with more (its leaf buffers and gate
 # clones) gets further tap buffers beside its own, each fed by the same
-# H-tree node and driving one group of them (plan_split_taps); 0 keeps one
+# H-tree node and driving one group of them (plan_split_level); 0 keeps one
 # tap to a tile
 set ::plan_tap_loads [expr {[info exists ::env(CLOCK_PLAN_TAP_LOADS)] ? $::env(CLOCK_PLAN_TAP_LOADS) : 0}]
+set ::plan_node_loads [expr {[info exists ::env(CLOCK_PLAN_NODE_LOADS)] ? $::env(CLOCK_PLAN_NODE_LOADS) : ""}]
 set ::plan_gate_lift [expr {[info exists ::env(CLOCK_PLAN_GATE_LIFT)] ? $::env(CLOCK_PLAN_GATE_LIFT) : 0}]
 set ::plan_eco_balance [expr {[info exists ::env(CLOCK_ECO_BALANCE)] ? $::env(CLOCK_ECO_BALANCE) : 1}]
 set ::plan_macro_ahead [expr {[info exists ::env(CLOCK_PLAN_MACRO_AHEAD_PS)] ? $::env(CLOCK_PLAN_MACRO_AHEAD_PS) : 85.0}]
@@ -345,20 +346,23 @@ proc plan_gate_clones {gate sinks switched tap_level clock_net} {
   return [llength $clusters]
 }
 
-# taps split by load
+# H-tree nodes split by load
 # A clock gate's clone has a clock pin of 5.7 fF, against 1.2 fF for a leaf
 # buffer, so with the clones on the taps a tap drives several times the
 # load of a tap with leaf buffers only. Each tap's loads are cut by bisection
 # into groups of at most CLOCK_PLAN_TAP_LOADS; the tap keeps the first group
 # and moves to its centre, and every other group gets a tap buffer of its
 # own at its centre, fed by the tap's own H-tree node, so no register gains
-# a stage.
-proc plan_split_taps {tap_level} {
+# a stage. Above the taps, CLOCK_PLAN_NODE_LOADS gives the most loads of a
+# node at levels 0, 1, ... (0 or none: no split): a node of the core's centre
+# drives four wires of about 110 um to the quarters' nodes, and copies of it
+# at its own place, each driving some of those wires, share that load.
+proc plan_split_level {level max_loads at_centre} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::plan_large]
   set added 0
   dict for {key net} $::plan_htree {
-    if {[lindex $key 0] != $tap_level} {
+    if {[lindex $key 0] != $level} {
       continue
     }
     set driver ""
@@ -371,27 +375,34 @@ proc plan_split_taps {tap_level} {
         lappend items [list [expr {int($x)}] [expr {int($y)}] $iterm]
       }
     }
-    if {[llength $items] <= $::plan_tap_loads} {
+    if {[llength $items] <= $max_loads} {
       continue
     }
     set feed [[$driver findITerm A] getNet]
+    lassign [$driver getLocation] x y
     set index 0
-    foreach group [plan_split $items $::plan_tap_loads 1e12] {
-      set x 0
-      set y 0
-      foreach item $group {
-        set x [expr {$x + [lindex $item 0]}]
-        set y [expr {$y + [lindex $item 1]}]
+    foreach group [plan_split $items $max_loads 1e12] {
+      if {$at_centre} {
+        set x 0
+        set y 0
+        foreach item $group {
+          set x [expr {$x + [lindex $item 0]}]
+          set y [expr {$y + [lindex $item 1]}]
+        }
+        lassign [plan_point [expr {$x / [llength $group]}] [expr {$y / [llength $group]}] 0] x y
+        set x [expr {$x - [$master getWidth] / 2}]
       }
-      lassign [plan_point [expr {$x / [llength $group]}] [expr {$y / [llength $group]}] 0] x y
       if {$index == 0} {
-        set tap $driver
+        set copy $driver
       } else {
-        set tap [odb::dbInst_create $block $master "[$driver getName]_s$index"]
+        set copy [odb::dbInst_create $block $master "[$driver getName]_s$index"]
         set out [odb::dbNet_create $block "[$driver getName]_s${index}_net"]
         $out setSigType CLOCK
-        [$tap findITerm A] connect $feed
-        [$tap findITerm Y] connect $out
+        if {$level < $::plan_tap_level} {
+          lappend ::plan_wide_nets $out
+        }
+        [$copy findITerm A] connect $feed
+        [$copy findITerm Y] connect $out
         foreach item $group {
           set iterm [lindex $item 2]
           $iterm disconnect
@@ -399,8 +410,8 @@ proc plan_split_taps {tap_level} {
         }
         incr added
       }
-      $tap setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - $y % 270}]
-      $tap setPlacementStatus PLACED
+      $copy setLocation $x [expr {$y - $y % 270}]
+      $copy setPlacementStatus PLACED
       incr index
     }
   }
@@ -597,7 +608,14 @@ proc plan_clock_tree {port_name} {
 
   set split_taps 0
   if {$::plan_tap_loads > 0} {
-    set split_taps [plan_split_taps $tap_level]
+    set split_taps [plan_split_level $tap_level $::plan_tap_loads 1]
+  }
+  set split_nodes 0
+  for {set level [expr {$tap_level - 1}]} {$level >= 0} {incr level -1} {
+    set loads [lindex $::plan_node_loads $level]
+    if {$loads != "" && $loads > 0} {
+      incr split_nodes [plan_split_level $level $loads 0]
+    }
   }
 
   # The gates that hang on one level in one tile get a driver of their own
@@ -661,7 +679,7 @@ proc plan_clock_tree {port_name} {
   [$trunk findITerm A] connect $root_net
   utl::info FLW 983 "Planned tree of $port_name: [llength $registers] registers on the port\
     under [dict size $by_tile] taps and $level2 level-2 buffers, [llength $gates] clock gates,\
-    [dict size $::plan_htree] H-tree buffers and $split_taps further taps, $wide nets at twice the spacing, [expr {$tap_level + $below_tap + 2}] buffer stages from the trunk to the port's registers;\
+    [dict size $::plan_htree] H-tree buffers with $split_nodes copies above the taps and $split_taps further taps, $wide nets at twice the spacing, [expr {$tap_level + $below_tap + 2}] buffer stages from the trunk to the port's registers;\
     [expr {$::plan_gate_leaves ? "$clones gate clones at the leaves (gate:clones)" : "gates lifted by $::plan_gate_lift level(s) hang on levels"}] [join $attached {, }]."
 }
 
