@@ -59,7 +59,7 @@ set ::plan_cloned_gates [dict create]
 # H-tree node and driving one group of them (plan_split_level); 0 keeps one
 # tap to a tile
 set ::plan_tap_loads [expr {[info exists ::env(CLOCK_PLAN_TAP_LOADS)] ? $::env(CLOCK_PLAN_TAP_LOADS) : 0}]
-set ::plan_node_loads [expr {[info exists ::env(CLOCK_PLAN_NODE_LOADS)] ? $::env(CLOCK_PLAN_NODE_LOADS) : ""}]
+set ::plan_node_loads [split [expr {[info exists ::env(CLOCK_PLAN_NODE_LOADS)] ? $::env(CLOCK_PLAN_NODE_LOADS) : ""}] ,]
 set ::plan_gate_lift [expr {[info exists ::env(CLOCK_PLAN_GATE_LIFT)] ? $::env(CLOCK_PLAN_GATE_LIFT) : 0}]
 set ::plan_eco_balance [expr {[info exists ::env(CLOCK_ECO_BALANCE)] ? $::env(CLOCK_ECO_BALANCE) : 1}]
 set ::plan_macro_ahead [expr {[info exists ::env(CLOCK_PLAN_MACRO_AHEAD_PS)] ? $::env(CLOCK_PLAN_MACRO_AHEAD_PS) : 85.0}]
@@ -354,7 +354,7 @@ proc plan_gate_clones {gate sinks switched tap_level clock_net} {
 # and moves to its centre, and every other group gets a tap buffer of its
 # own at its centre, fed by the tap's own H-tree node, so no register gains
 # a stage. Above the taps, CLOCK_PLAN_NODE_LOADS gives the most loads of a
-# node at levels 0, 1, ... (0 or none: no split): a node of the core's centre
+# node at levels 0, 1, ... as a comma-separated list (0 or none: no split): a node of the core's centre
 # drives four wires of about 110 um to the quarters' nodes, and copies of it
 # at its own place, each driving some of those wires, share that load.
 proc plan_split_level {level max_loads at_centre} {
