@@ -10,6 +10,10 @@
 #             at most CLOCK_PLAN_LEAF_SINKS spanning at most
 #             CLOCK_PLAN_LEAF_SPAN_UM, each with a BUFx12 at its centre fed
 #             by the tap of its tile
+#   clones    with CLOCK_PLAN_GATE_LEAVES = 1 (the default), each clock gate
+#             is cloned at the leaves instead: a clone for each leaf cluster
+#             of its registers, in the leaf buffer's place, fed by the tap
+#             (plan_gate_clones); the gate description below is then unused
 #   gates     each clock gate is sized up to CLOCK_PLAN_GATE_CELL and drives
 #             its own leaves: directly when they lie in one tap tile, else
 #             through one BUFx12 in each tile; the gate moves to the centre
@@ -65,7 +69,10 @@ set ::plan_eco_balance [expr {[info exists ::env(CLOCK_ECO_BALANCE)] ? $::env(CL
 set ::plan_macro_ahead [expr {[info exists ::env(CLOCK_PLAN_MACRO_AHEAD_PS)] ? $::env(CLOCK_PLAN_MACRO_AHEAD_PS) : 85.0}]
 set ::plan_gate_move [expr {[info exists ::env(CLOCK_PLAN_GATE_MOVE)] ? $::env(CLOCK_PLAN_GATE_MOVE) : 1}]
 set ::plan_pad_cell [expr {[info exists ::env(CLOCK_PLAN_PAD_CELL)] ? $::env(CLOCK_PLAN_PAD_CELL) : "BUFx4_ASAP7_75t_$::plan_vt"}]
-set ::plan_pad_ps [expr {[info exists ::env(CLOCK_PLAN_PAD_PS)] ? $::env(CLOCK_PLAN_PAD_PS) : 31.0}]
+# a pad's delay at the slow corner before the routed balance measures it:
+# BUFx4 into a few fF is about 31 ps at LVT and 26 ps at SLVT (the slow
+# Liberty tables)
+set ::plan_pad_ps [expr {[info exists ::env(CLOCK_PLAN_PAD_PS)] ? $::env(CLOCK_PLAN_PAD_PS) : ($::plan_vt eq "SL" ? 26.0 : 31.0)}]
 set ::plan_balance [expr {[info exists ::env(CLOCK_PLAN_BALANCE)] ? $::env(CLOCK_PLAN_BALANCE) : 1}]
 set ::plan_ndr [expr {[info exists ::env(CLOCK_PLAN_NDR)] ? $::env(CLOCK_PLAN_NDR) : 1}]
 # where plan_rebalance runs: the routed ECO by default, the global route's

@@ -109,10 +109,21 @@ export PRE_CTS_TCL             = $(FLOW_DIR)/cts.tcl
 # the leaves (3 for the builder's tree).
 export CLOCK_TREE_PLAN        ?= 1
 export CLOCK_MACRO_LEVELS     ?= 2
-# Vt flavour of the planned tree's cells (L or SL) and clock gates cloned at
-# the leaves (clock_plan.tcl, plan_gate_clones)
-export CLOCK_PLAN_VT          ?= L
-export CLOCK_PLAN_GATE_LEAVES ?= 0
+# Clock gates are cloned at the leaves (clock_plan.tcl, plan_gate_clones):
+# each leaf cluster of a gate's registers gets its own clone, fed by its
+# tile's tap, so that a gated register stands as deep as an ungated one. On
+# run 24's placement the tree step's latest leaf before the balance came down
+# from 444.1 to 397.4 ps (placement estimate, probe c2) with each tap driving
+# at most CLOCK_PLAN_TAP_LOADS leaves and clones, since a clone's clock pin
+# is five times a leaf buffer's (464.0 ps with one tap a tile, probe c1).
+# Taking the tree's cells at SLVT (CLOCK_PLAN_VT = SL) took a further 40 to
+# 50 ps off every leaf (probes c3 and s1). CLOCK_PLAN_NODE_LOADS = 1,2, copies
+# of the nodes above the taps, made the latest leaf 18 ps later (probe c3),
+# so it is left empty.
+export CLOCK_PLAN_VT          ?= SL
+export CLOCK_PLAN_GATE_LEAVES ?= 1
+export CLOCK_PLAN_TAP_LOADS   ?= 6
+export CLOCK_PLAN_NODE_LOADS  ?=
 # 1 balances the planned tree's branches and leaves again on a global route at
 # the end of the tree step (clock_grt_balance.tcl). Run 26 took 30 pads off
 # above the leaves without their delay coming back, set the leaves' target
