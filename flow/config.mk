@@ -113,12 +113,12 @@ export CLOCK_MACRO_LEVELS     ?= 2
 # each leaf cluster of a gate's registers gets its own clone, fed by its
 # tile's tap, so that a gated register stands as deep as an ungated one. On
 # run 24's placement the tree step's latest leaf before the balance came down
-# from 444.1 to 397.4 ps (placement estimate, probe c2) with each tap driving
+# from 444.1 to 397.4 ps (placement estimate, probe p13) with each tap driving
 # at most CLOCK_PLAN_TAP_LOADS leaves and clones, since a clone's clock pin
-# is five times a leaf buffer's (464.0 ps with one tap a tile, probe c1).
+# is five times a leaf buffer's (464.0 ps with one tap a tile, probe p12).
 # Taking the tree's cells at SLVT (CLOCK_PLAN_VT = SL) took a further 40 to
-# 50 ps off every leaf (probes c3 and s1). CLOCK_PLAN_NODE_LOADS = 1,2, copies
-# of the nodes above the taps, made the latest leaf 18 ps later (probe c3),
+# 50 ps off every leaf (probes p14 and p15). CLOCK_PLAN_NODE_LOADS = 1,2, copies
+# of the nodes above the taps, made the latest leaf 18 ps later (probe p14),
 # so it is left empty.
 export CLOCK_PLAN_VT          ?= SL
 export CLOCK_PLAN_GATE_LEAVES ?= 1

@@ -1,0 +1,110 @@
+==========================================================
+Clock gates at the leaves, split taps and SLVT clock cells
+==========================================================
+
+Probes p12 to p15 and run 29. The open item was the clock tree's insertion
+budget: the latest register at 384.2 ps at SS against the specification's
+336.7 ps (runs 24 and 27). In run 24's tree the latest branches were the
+gated ones: trunk, H-tree level 0, a gate driver at level 1, a wide
+ICGx8DC gate, a tile buffer up to 93 um away and a leaf buffer, 396.0 ps
+without pads on the tree step's estimate against 341.3 ps for the latest
+ungated branch (``make clock-paths`` on run 24's ``4_cts.odb``, placement
+estimate with clock wires on M5). The balance then padded every other leaf
+up to them with 910 BUFx4 pads.
+
+Every probe ran the tree step alone (``make flow-do-cts``, 7 threads) on run
+24's placement (p12 to p14) or on a placement of this commit's synthesis
+(p15, whose synthesised netlist equals run 24's but for source paths). The
+figures are the tree step's own messages (FLW-0987, FLW-0988: each leaf's
+mean register arrival at SS on the placement estimate, before and after the
+balance) and ``make clock-paths`` on the step's database.
+
+Change 1: clock gates cloned at the leaves
+==========================================
+
+``flow/clock_plan.tcl``, ``plan_gate_clones`` (``CLOCK_PLAN_GATE_LEAVES =
+1``). A gate's registers are cut into leaf clusters as the port's are (at
+most 30 registers within 20 um). Each cluster gets a clone of the gate (the
+gate itself for the first) at its centre, with the gate's enable and test
+enable, and the clone's clock pin on the tap of its tile. A gated register
+then has the same six cells above it as an ungated one: trunk, three H-tree
+levels, the tap and the clone. The enable is a data net to every clone and is
+buffered by ``repair_design`` in the tree step's repair (``cts_repair.tcl``).
+Clones of the region's gate join the switched group. Each of the six
+region SRAMs that the region's gate clocked gets a clone of its own in place
+of its clock buffer (``cts.tcl``), fed from the H-tree's level-2 net nearest
+it, as the other SRAMs' buffers are. ``clock_split.tcl`` splits and moves a
+clone as it does a leaf buffer, with the copies on the clone's enables.
+
+The sign-off command's ``structure``, ``equiv`` and ``rtl`` checks passed on
+probe p13's tree-step database (``signoff run --only equiv,rtl,structure -D
+layout=4_cts``): 6, 6 and 7 items, the RTL comparison with one of 43,058
+compare points on random cycles (``u_median.threshold_s3[19]``), as noted by
+the command.
+
+Probe p12: clones, one tap a tile
+---------------------------------
+
+569 clones on 33 gates. Before the balance the leaves arrived at 326.2 to
+464.0 ps, against 309.9 to 444.1 ps for run 24's tree: later, not earlier.
+The cause is the clock pin of the ICGx8DC clone: 5.75 fF in the slow Liberty,
+against 1.16 fF for a BUFx12 leaf buffer (every DC-sized ICG has the same
+pin), so a tap that drove about six leaf buffers now drove up to twenty
+loads at several times the capacitance. The balance needed 1,735 pads and
+left 408.8 to 478.0 ps. Not kept as it stood.
+
+Probe p13: clones, taps split at six loads
+------------------------------------------
+
+``plan_split_level`` (``CLOCK_PLAN_TAP_LOADS = 6``): a tap's loads are cut by
+bisection into groups of at most six, the tap keeps the first group and
+moves to its centre, and each other group gets a tap buffer of its own at
+its centre, fed by the same level-2 node. No register gains a stage. 152
+further taps. Before the balance the leaves arrived at 327.3 to 397.4 ps: the
+latest 46.7 ps earlier than run 24's tree. The balance used 918 pads and
+left 369.9 to 422.6 ps (run 24's tree: 413.9 to 445.4 ps). On the step's
+database ``make clock-paths`` gave the ungated registers 343.7 to 383.5 ps
+and the gated ones 325.9 to 389.1 ps (run 24's: 383.3 to 419.6 ps). The
+step's repair met setup (+0.7 ps) with 3,515 hold buffers, against 5,070 in
+run 24's tree step. Kept.
+
+Probe p14: node copies above the taps
+-------------------------------------
+
+``CLOCK_PLAN_NODE_LOADS = 1,2``: copies of the level-0 node, each driving one
+of its four 110 um wires, and of each level-1 node, each driving two. 11
+copies. Before the balance the leaves arrived at 335.5 to 415.8 ps: the
+latest 18.4 ps later than probe p13's, since the load moved up onto the
+trunk's net, which now drove eight BUFx24 inputs. Stopped in the step's
+repair and left off (the setting stays empty).
+
+Probe p15: SLVT clock cells
+---------------------------
+
+``CLOCK_PLAN_VT = SL`` with p14's settings, on a new synthesis that loads
+the SLVT libraries, with every SLVT cell in ``DONT_USE_CELLS`` so that only
+the planned tree places them. Before the balance the leaves arrived at 295.3
+to 366.1 ps, 40 to 50 ps earlier than probe p14 with the same tree at LVT.
+The balance used 833 SLVT pads and left 323.0 to 371.9 ps; the step's repair
+met setup (+0.2 ps) with 4,875 hold buffers. ``make clock-paths`` shows the
+trunk's net at 105.4 ps to the level-0 copies, the cost of p14's copies.
+SLVT kept, the node copies left off.
+
+The Liberty tables give the gain at one stage: at 40 ps input slew and 40 fF,
+BUFx12 50.9 ps at LVT and 42.2 ps at SLVT, ICGx8DC 45.9 and 37.3 ps, and
+the pad (BUFx4 into a few fF) about 31 and 26 ps, which is now the tree
+step's pad estimate at each Vt.
+
+Not tried: moving the vclk port
+===============================
+
+The trunk runs from the port at x 84.8 um to the level-0 node at (113.6,
+113.4) um, 138 um, 59.8 ps at LVT on the placement estimate. A port on the
+centre line would take the 29 um of x off it, about 8 ps by the same
+estimate, and would change the pin table and the integration notes. It was
+not tried.
+
+Run 29: the committed flow from a clean checkout
+================================================
+
+To be completed with the run's figures.
