@@ -16,7 +16,7 @@ FINAL = $(FLOW_RESULTS)/6_final.odb
 SIGNOFF_FINAL = $(SIGNOFF_WORK)/mvpp-final
 
 .PHONY: test validate ci ci-flow early placed signoff signoff-own-checks own-checks power-cycle reset-xcheck scan-shift own-checks-bad-inputs clock-paths \
-        own-checks-bad-layouts drop-map
+        own-checks-bad-layouts drop-map clock-cells
 
 test: validate
 	taskset -c $(TEST_CPUS) signoff run $(CONFIG) -j $(TEST_THREADS) --only $(TEST_CHECKS) --out $(SIGNOFF_WORK)/test
@@ -112,3 +112,9 @@ CLOCK_PATHS_LAYOUT ?= 6_final
 clock-paths:
 	FLOW_RESULTS=$(FLOW_RESULTS) LAYOUT=$(CLOCK_PATHS_LAYOUT) $(FLOW_MAKE) run \
 	  RUN_SCRIPT=$(CURDIR)/scripts/clock_paths.tcl RUN_LOG_NAME_STEM=clock_paths_$(CLOCK_PATHS_LAYOUT)
+
+# clock cells of the final database by kind and master (a design aid)
+CLOCK_CELLS_LAYOUT ?= 6_final
+clock-cells:
+	CHECK_DB=$(FLOW_RESULTS)/$(CLOCK_CELLS_LAYOUT).odb taskset -c $(FLOW_CPUS) \
+	  openroad -no_init -no_splash -exit scripts/clock_cells.tcl
