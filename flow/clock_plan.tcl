@@ -672,9 +672,17 @@ proc plan_clock_tree {port_name} {
       create_ndr -name clkplan_2s -spacing {M2:M3 *1 M4:M7 *2}
       set ndr [$block findNonDefaultRule clkplan_2s]
     }
+    # With the taps split (CLOCK_PLAN_TAP_LOADS), a level-2 node drives up to
+    # about twenty taps spread over its tile, and at twice the spacing those
+    # nets overflowed M6 and M7: run 29a's global route dropped the rule from
+    # five of them in five rounds of 30 extra iterations and was stopped,
+    # while the same tree with the level-2 nets at the layers' own spacing
+    # routed with no overflow after 9 iterations (probe g2). The rule then
+    # stays on the trunk and levels 0 and 1.
+    set wide_below [expr {$::plan_tap_loads > 0 ? $tap_level - 1 : $tap_level}]
     set wide_nets [list $::plan_trunk_net]
     dict for {key net} $::plan_htree {
-      if {[lindex $key 0] < $tap_level} {
+      if {[lindex $key 0] < $wide_below} {
         lappend wide_nets $net
       }
     }

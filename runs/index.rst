@@ -188,3 +188,23 @@ Run 3's timing was read with the constraints as corrected after it (see its
 record), since the flow's own copy had lost the crossing exceptions' ends.
 Runs 4 and 5 used the flow of 0b5be48 without its fence-rail rule (9bd2b61),
 with the RTL of 48f0a44 and f94add0.
+
+Releases
+========
+
+- Version 1.4 (tag ``v1.4``): run 29, see ``clock_gate_leaves.rst``.
+- Version 1.3 (tag ``v1.3``): run 27, run 24's routed database (built by the
+  flow of c5577b5) through the routing cleanup stage, ``route_clean.rst``.
+  Its whole sign-off run and its release run (13 cores, 29 minutes) each gave
+  SIGNOFF PASS with 29 checks, the record of the main figures among them.
+  The clock tree met its skew budget (36.3 ps against 50.5 ps at SS) and
+  every SRAM's clock bound, and missed its insertion budget (384.2 ps
+  against 336.7 ps) after seven attempts: runs 22 to 26 and 28, recorded in
+  ``clock_plan.rst``, ``clock_layers.rst``, ``clock_balance.rst`` and
+  ``clock_grt_balance.rst``.
+- Version 1.2 (tag ``v1.2``): run 24, built from synthesis by the flow of
+  c5577b5, ``clock_balance.rst``; its routed ECO had left 366 violations in
+  the router's own count (``route_clean.rst``).
+- Version 1.1 (tag ``v1.1``): run 21, ``closure_grid.rst``.
+- Version 1.0 (tag ``v1.0``): a hand-off of run 18, which was not signed off,
+  ``closure_margins.rst``.
