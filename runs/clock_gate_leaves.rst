@@ -104,7 +104,60 @@ centre line would take the 29 um of x off it, about 8 ps by the same
 estimate, and would change the pin table and the integration notes. It was
 not tried.
 
+Run 29a: the first clean checkout, stopped in global routing
+=============================================================
+
+``make signoff SIGNOFF_ARGS=--record`` from a clean clone of 24eb52e, with an
+empty build folder and the default thread counts, beside a CI run on cores 8
+to 14. The tree step (568 clones, 152 further taps, no node copies, every
+clock cell SLVT) gave:
+
+- leaves at 283.8 to 345.9 ps before the balance and 320.4 to 364.7 ps after
+  it, with 895 SLVT pads (run 24's tree step: 309.9 to 444.1 and 413.9 to
+  445.4 ps with 910 pads);
+- on ``make clock-paths``, registers at 283.2 to 338.5 ps, the latest
+  ungated branch 317.5 ps and the latest gated one 316.5 ps without pads (run
+  24's tree step: 383.3 to 419.6 ps, 341.3 and 396.0 ps);
+- setup +0.2 ps after the step's repair, with 2,919 hold buffers (run 24:
+  5,070);
+- ``make clock-cells``: 2,029 clock cells (574 ICGx8DC, 225 BUFx24, 335
+  BUFx12, 895 BUFx4, all SLVT) with 669.6 um2 of area, against 2,098 cells
+  and 397.9 um2 in run 24's tree step (33 ICGx8DC, 61 BUFx24, 1,094 BUFx12,
+  910 BUFx4, all LVT). The clones take 0.70 um2 each.
+
+Its global route did not converge. After the first 30 extra iterations the
+router took the double-spacing rule off one H-tree net and began again, and
+it did so five times in about 48 minutes (``clkplan_vclk_h2_1_0_net``,
+``h2_1_2``, ``h1_0_0``, ``h2_2_0`` and ``h2_2_1``). With the taps split, a
+level-2 node drives up to about twenty taps spread over its 56 um tile, on
+M6 and M7 at twice the spacing. It was stopped.
+
+Probes g1 and g2: the global route alone
+----------------------------------------
+
+The global route alone, with the flow's layer adjustments and clock layers,
+on run 29a's tree-step database (3 threads each, ``global_route
+-allow_congestion``). Probe g1, as built, was still in its first 30 extra
+iterations after 7 minutes and was stopped. Probe g2, with the rule taken off
+the 16 level-2 nets, ended with no overflow after 9 extra iterations:
+822,491 um of wire, M6 at 14.9% and M7 at 9.1% of their resources. The flow
+now keeps the rule on the trunk and levels 0 and 1 only when the taps are
+split (0c1a465).
+
 Run 29: the committed flow from a clean checkout
 ================================================
 
 To be completed with the run's figures.
+
+``make signoff`` runs each own check
+====================================
+
+``make signoff`` ran ``make own-checks reset-xcheck power-cycle`` without
+``-k``, so a failing ``own-checks`` (the insertion budget) stopped make before
+the four-state reset check and the power-cycle proof. The three now run in a
+target of their own, ``make signoff-own-checks``, as ``make -k``. Run once on
+run 27's final database, with the insertion budget still failing: the clock
+script reported ``clock tree check failed: 1 targets missed`` and
+``own-checks`` failed after its scan shift passed; ``reset_xcheck: PASS`` and
+``power_cycle: PASS`` followed, and the target exited with status 2.
+

@@ -89,6 +89,21 @@ rtl-timing-5  rtl-timing  detailed place    224.5 x 224.1   -20.2       -0.06   
 28            r28         routed ECO,       224.5 x 222.5   +7.0 (ECO)  0.0 (ECO)   +3.8       0           1,231      not read     run 25's balance with the
                           stopped                                                   (ECO)                                          route's retries; spread 56.5
                                                                                                                                    ps, 7c81edc
+29a           main        global route,     224.5 x 222.5   +0.2        not read    not read   not         not run    not read     clean checkout of 24eb52e:
+                          stopped                           (tree)                             converged                           clones, split taps, SLVT
+                                                                                                                                   tree; see record
+p12           c1          clock tree        224.5 x 222.5   +0.1        not read    not read   not routed  not run    not read     gate clones at the leaves on
+                          (probe)                           (tree)                                                                 run 24's placement
+p13           c2          clock tree        224.5 x 222.5   +0.7        not read    not read   not routed  not run    not read     p12 with taps split at six
+                          (probe)                           (tree)                                                                 loads
+p14           c3          clock tree,       224.5 x 222.5   not read    not read    not read   not routed  not run    not read     p13 with copies of the
+                          stopped                                                                                                  level-0 and level-1 nodes
+p15           s1          clock tree        224.5 x 222.5   +0.2        not read    not read   not routed  not run    not read     p14 with SLVT clock cells,
+                          (probe)                           (tree)                                                                 new synthesis
+g1            g1          global route,     224.5 x 222.5   not read    not read    not read   not         not run    not read     global route alone on run
+                          stopped                                                              converged                           29a's tree step
+g2            g2          global route      224.5 x 222.5   not read    not read    not read   0           not run    not read     g1 with the level-2 nets at
+                          (probe)                                                                                                  the layers' own spacing
 p11           p11         clock tree,       224.5 x 222.5   not read    not read    not read   not routed  not run    not read     taps at H-tree level 2 on run
                           failed                                                                                                   24's placement (DPL-0036)
 p10           r23         clock tree        224.5 x 222.5   not read    not read    not read   not routed  not run    not read     gate lift 1 on run 22's
@@ -170,6 +185,12 @@ Records:
   cleanup stage (the router's 366 violations after the ECO down to 0), its
   whole sign-off run, own checks and hand-off views; the cause of run 26's
   legalization failure and its guard.
+- ``clock_gate_leaves.rst``: probes p12 to p15, clock gates cloned at the
+  leaves, taps split by load, node copies (left off) and SLVT clock cells;
+  run 29a, the first clean checkout, stopped in a global route that did not
+  converge, and probes g1 and g2 that found the cause; run 29, the release
+  1.4 build from a clean checkout; ``make signoff`` running each own check
+  when one fails.
 - ``eco_route.rst``: runs 14 to 17, the router's patches that the fill
   stage's extraction dropped, and the routed ECO's detailed routes.
 - ``rtl_timing.rst``: runs rtl-timing-1 to rtl-timing-5, the RTL changes that the placed
