@@ -11,50 +11,33 @@ OpenROAD-flow-scripts.
 
 ![Routed layout of mvpp](runs/routed_layout.png)
 
-The picture shows the signal wiring of run 27 on M2 to M7 (RTL 7c81edc; run
-24's database, built by the flow of c5577b5, through the routing cleanup):
-the input-row memory pairs in the west, the median-row pairs in the middle,
-the fenced switched region with its six coarse-row memories in the
-north-east, and the median, smoothing and egress logic in the bands between
-them.
+The picture shows the signal wiring of run 27 on M2 to M7: the input-row
+memory pairs in the west, the median-row pairs in the middle, the fenced
+switched region with its six coarse-row memories in the north-east, and the
+median, smoothing and egress logic in the bands between them.
 
-Run 24 built the frozen RTL from synthesis with a clock tree built from a
-plan (`flow/clock_plan.tcl`) in place of the tree builder's: a trunk, a
-four-level H-tree to 28 um taps whose nets above the leaves are routed on M6
-and M7, clock gates sized up on drivers of their own, and buffer chains that
-balance the leaves on the tree step's estimate and again on the routed
-extraction. Its whole sign-off run gave SIGNOFF PASS with 28 checks passed in
-all four modes, and the release run on the same database SIGNOFF PASS with
-29, the comparison of the main figures with `runs/signoff.csv` among them.
-The tree meets the specification's skew budget (36.4 ps against 50.5 ps at
-SS) and every SRAM's clock bound, and still misses its insertion budget
-(384.2 ps against 336.7 ps), which stays open after seven attempts
-(`signoff/pending`); the sixth, run 26, balanced the tree again on a global
-route at the end of the tree step, gained 4 ps in the latest leaf at global
-routing and failed in the global-route step's legalization
-(`runs/clock_grt_balance.rst`); the seventh, run 28, repeated run 25's
-balance of the branches in the routed ECO, now routed with the route's
-retries: its registers came out 25 ps earlier at the latest but spread over
-56.5 ps, past the skew budget, on the ECO's extraction, and it was stopped
-before sign-off. Details are in `runs/clock_balance.rst`.
+## Status
 
-Run 24's routed ECO had left 366 violations in the router's own count, which
-the router's later iterations did not clear with the wires around them in
-place. Run 27 is run 24's routed database through a routing cleanup stage
-(`flow/route_clean.tcl`, `make flow-route-clean`): the 231 signal nets that
-the violations name lose their wires, get new global routes and are routed
-again, and the router then counted 0 violations after four iterations
-(`runs/route_clean.rst`; on run 28's routed ECO the same stage took 1,231
-violations to 0). Its netlist is run 24's, and its whole sign-off run and
-its release run (tag `v1.3`) each gave SIGNOFF PASS with 29 checks, the
-record of the main figures among them.
-Earlier runs are listed in `runs/index.rst`.
+The signed-off release is still version 1.3 (tag `v1.3`): run 27, run 24's
+database (built by the flow of c5577b5) through the routing cleanup stage.
+Its whole sign-off run and its release run each gave SIGNOFF PASS with 29
+checks, and its one open item is the clock tree's insertion budget (384.2 ps
+against 336.7 ps at SS). The flow on main now clones each clock gate at its
+leaves, splits the taps by load and takes every clock cell at SLVT
+(`flow/clock_plan.tcl`, `runs/clock_gate_leaves.rst`). Run 29 builds that
+flow (0c1a465) from a clean checkout with `make signoff
+SIGNOFF_ARGS=--record`. At the time of this commit it had reached the routed
+ECO: at global routing its registers arrived at 270.3 to 330.1 ps (run 24:
+344.1 to 407.9 ps), its detailed route ended at 0 violations, and it has
+been neither finished nor signed off. The figures below are run 27's. The
+history of runs and releases is in `runs/index.rst`.
 
 ## Targets and results
 
 Figures are those of run 27 (RTL 7c81edc; run 24's database, built by the
-flow of c5577b5, through the routing cleanup stage of this commit) unless the
-row names another source.
+flow of c5577b5, through the routing cleanup stage) unless the row names
+another source. The flow on main is no longer the one that built them: run
+29 has no signed-off figures yet.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -82,7 +65,7 @@ row names another source.
 | sign-off | SIGNOFF PASS in every mode | SIGNOFF PASS, 29 checks, the record of the main figures among them | sign-off |
 | release | `signoff run --release` | SIGNOFF PASS, 29 checks, the record of the main figures among them (tag `v1.3`) | release run |
 
-## Status
+## Closed and open
 
 Closed: the specification, interface, design review, reference model, the
 frozen RTL and its testbench, mutants and coverage; the constraints of all
@@ -103,6 +86,8 @@ Open:
   24 and 27), after seven attempts; `signoff/pending` holds it as the
   project's own item with its figure, cause and next step. `make own-checks`
   fails on it, and on nothing else in run 27.
+- run 29, the clean-checkout build of the flow on main, is not finished;
+  version 1.4 is not released.
 
 ## Hand-off
 
@@ -115,23 +100,6 @@ mode and the UPF (`flow/mvpp.upf`). Each model is written in an OpenROAD
 session of its own, one mode at one corner. `doc/integration.rst` describes
 the block for chip integration with run 27's figures, and `runs/handoff.rst`
 records the views' checks on runs 21, 22, 24 and 27.
-
-## Release
-
-The release run, `signoff run signoff/mvpp.toml --release` (13 cores, 29
-minutes), judged run 27's final database: run 24's, built by the flow of
-c5577b5, through this commit's routing cleanup stage. Its verdict was
-SIGNOFF PASS: 29 checks passed, the comparison of the main figures with
-`runs/signoff.csv` among them. The tag `v1.3` marks the commit that carries
-this record. Between c5577b5 and this commit the flow differs in options
-that are off by default, in log messages, in allowing up to four retries of
-the routed ECO's route where run 24 needed one, in the routing cleanup stage
-and in the legalization guard for cells outside the core; it has not been
-run from synthesis to GDS as a whole. Version 1.2 (tag `v1.2`) was run 24,
-version 1.1 (tag `v1.1`) run 21, and version 1.0 (tag `v1.0`) a hand-off of
-run 18, which was not signed off. The clock tree's insertion budget is a
-target of the project's own that version 1.3 still misses (384.2 ps against
-336.7 ps).
 
 ## Tools
 
@@ -156,8 +124,8 @@ the flow through placement and fails on an unconstrained endpoint, a constraint
 that matches nothing, an illegal placement or macro, or a supply pin off its
 grid, and holds the placed design to the floorplan and scan targets.
 
-On this machine (15 cores) CI took 24 minutes from a clean clone of 9436a7c
-with an empty HOME, beside a routed ECO on 14 threads.
+On this machine (15 cores) CI took 30 minutes from a clean clone of 2cb8b74
+with an empty HOME, on cores 8 to 14 beside a flow run.
 
 | target | what it runs | results |
 |---|---|---|
@@ -167,7 +135,8 @@ with an empty HOME, beside a routed ECO on 14 threads.
 | `make placed` | `signoff run --only placement,macros,grid` on the placed database | `build/signoff/placed` |
 | `make flow-check` | the flow's own checks of the placed database (`scripts/check_*.tcl`): floorplan, scan chains, region supply | printed |
 | `make ci` | `make test`, then `make ci-flow`: the flow through placement, `early`, `placed`, `flow-check` and `scan-shift` | |
-| `make signoff` | every flow stage to GDS, `signoff run` on the final database, then `own-checks`, `reset-xcheck` and `power-cycle` | `build/signoff/mvpp-final`, `build/own_checks` |
+| `make signoff` | every flow stage to GDS, `signoff run` on the final database, then `make signoff-own-checks` | `build/signoff/mvpp-final`, `build/own_checks` |
+| `make signoff-own-checks` | `own-checks`, `reset-xcheck` and `power-cycle` with `make -k`, so that each runs when another fails | `build/own_checks` |
 | `make flow-route-clean` | the routing cleanup stage on the routed, filled database: each net that the ECO step's last route left in violation is routed again from a new global route (`flow/route_clean.tcl`); part of `make flow-final` | `5_4_route_clean.odb`, copied to `5_route.odb` |
 | `make own-checks` | utilization by zone, SLVT share, region supply, clock tree, its skew and insertion budgets and SRAM clock arrival, scan shift of the final database | printed, `build/own_checks` |
 | `make power-cycle` | the four-state power-cycle simulation of the final netlist | `build/own_checks/power_cycle` |
@@ -175,6 +144,7 @@ with an empty HOME, beside a routed ECO on 14 threads.
 | `make handoff` | the hand-off views of the final database, each checked once: GDS, abstract LEF, Liberty for each mode at SS and FF, netlists with and without supply pins, SPEF at both corners, SDC of each mode, UPF | `build/handoff` |
 | `make handoff-bad-inputs` | the hand-off checks on generated bad views, where each must fail | printed |
 | `make drop-map` | the static drop of one supply net (`DROP_NET`) by cell pin and layer on the final database, with the flow's solver and the sign-off run's instance powers | `build/drop` |
+| `make clock-cells` | the clock cells of a database by kind (balance pads, tree buffers, clock gates and their clones, SRAM clock cells) and master, with their area (`CLOCK_CELLS_LAYOUT`, default `6_final`), a design aid | printed |
 | `make clock-paths` | where vclk's register arrivals build up, cell by cell, with the balance pads taken out (`CLOCK_PATHS_LAYOUT`, default `6_final`; `CLOCK_PARASITICS=global_route` for `5_1_grt`), a design aid | the flow's log `clock_paths_LAYOUT.log` |
 
 The flow runs on the cores in `FLOW_CPUS` (0-7 by default) with
