@@ -147,7 +147,56 @@ split (0c1a465).
 Run 29: the committed flow from a clean checkout
 ================================================
 
-To be completed with the run's figures.
+``make signoff SIGNOFF_ARGS=--record`` from a clean clone of 0c1a465, with an
+empty build folder and the default thread counts (stages to global routing
+on cores 0 to 7 with 8 threads, routing and the later stages on cores 0 to
+13 with 14), started at 17:48 beside a CI run on cores 8 to 14 for its first
+30 minutes. Its tree step equals run 29a's (the same messages and figures).
+
+Stage times (the flow's logs):
+
+==========================  ==========
+stage                       minutes
+==========================  ==========
+synthesis                   6.6
+floorplan and grid          3.1
+placement                   14.7
+clock tree                  6.8
+global route and repair     47.9
+detailed route              32.4
+routed ECO                  78.8
+routing cleanup             see below
+==========================  ==========
+
+Figures so far:
+
+- Global route: no overflow (823,323 um before repair); setup +25.2 ps
+  against the step's 25 ps margin, 2,427 hold buffers. On ``make
+  clock-paths`` with the global routes' parasitics the registers arrived at
+  270.3 to 330.1 ps (run 24: 344.1 to 407.9 ps).
+- Detailed route: 0 violations after 32 minutes.
+- Routed ECO: the routed extraction read setup -10.5 ps, hold +0.6 ps and
+  21 slew misses. The balance on it found the leaves at 266.9 to 333.2 ps and
+  set a target of 309.4 ps (pad delay 29.8 ps): 143 pads added and 25 taken
+  off; every SRAM at least 25.9 ps ahead of the target. After one round:
+  setup +15.0 ps, hold 0.0 ps, no slew or capacitance miss, so no second
+  round. Its route needed one DRT-1231 retry and left 187 violations, which
+  the cleanup route on the existing wires did not clear, for the routing
+  cleanup stage.
+- The clock script (``scripts/check_clock_tree.tcl``) on the ECO's filled
+  database with the ECO's own extraction (``5_3_eco_clean.spef`` at both
+  corners; not the sign-off's parasitics): registers at 268.4 to 303.0 ps at
+  SS, skew 34.6 ps and insertion 303.0 ps, both within budget (50.5 and
+  336.7 ps), every SRAM 21.4 to 61.0 ps ahead of the registers' mean.
+- ``make clock-cells`` on that database: 2,147 clock cells (574 ICGx8DC,
+  225 BUFx24, 335 BUFx12 and 1,013 BUFx4 pads, all SLVT; 681.7 um2), against
+  2,688 in run 27's final database (33 ICGx8DC, 61 BUFx24, 1,094 BUFx12 and
+  1,500 BUFx4 pads, all LVT; 458.1 um2).
+
+When this was written the routing cleanup stage was routing those nets
+again (110 nets in its first pass). The finish, the sign-off run, the own
+checks on the final database, the release run and the hand-off views of run
+29 had not run, so none of its figures above is a sign-off figure.
 
 ``make signoff`` runs each own check
 ====================================

@@ -27,9 +27,12 @@ leaves, splits the taps by load and takes every clock cell at SLVT
 (`flow/clock_plan.tcl`, `runs/clock_gate_leaves.rst`). Run 29 builds that
 flow (0c1a465) from a clean checkout with `make signoff
 SIGNOFF_ARGS=--record`. At the time of this commit it had reached the routed
-ECO: at global routing its registers arrived at 270.3 to 330.1 ps (run 24:
-344.1 to 407.9 ps), its detailed route ended at 0 violations, and it has
-been neither finished nor signed off. The figures below are run 27's. The
+ECO's routing cleanup: at global routing its registers arrived at 270.3 to
+330.1 ps (run 24: 344.1 to 407.9 ps), its detailed route ended at 0
+violations, and after the routed ECO (setup +15.0 ps, hold 0.0 ps on the
+flow's extraction) the clock script read 268.4 to 303.0 ps on that
+extraction, within both budgets. It has been neither finished nor signed
+off, so the insertion budget stays open. The figures below are run 27's. The
 history of runs and releases is in `runs/index.rst`.
 
 ## Targets and results
