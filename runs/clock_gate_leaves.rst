@@ -165,7 +165,7 @@ clock tree                  6.8
 global route and repair     47.9
 detailed route              32.4
 routed ECO                  78.8
-routing cleanup             see below
+routing cleanup             18.7
 ==========================  ==========
 
 Figures so far:
@@ -193,8 +193,11 @@ Figures so far:
   2,688 in run 27's final database (33 ICGx8DC, 61 BUFx24, 1,094 BUFx12 and
   1,500 BUFx4 pads, all LVT; 458.1 um2).
 
-When this was written the routing cleanup stage was routing those nets
-again (110 nets in its first pass). The finish, the sign-off run, the own
+- Routing cleanup: the 110 signal nets that the 187 violations name were
+  routed again from new global routes, and the router counted 0 violations
+  after its first pass.
+
+When this was written the finish stage was running. The finish, the sign-off run, the own
 checks on the final database, the release run and the hand-off views of run
 29 had not run, so none of its figures above is a sign-off figure.
 
