@@ -197,9 +197,25 @@ Figures so far:
   routed again from new global routes, and the router counted 0 violations
   after its first pass.
 
-When this was written the finish stage was running. The finish, the sign-off run, the own
-checks on the final database, the release run and the hand-off views of run
-29 had not run, so none of its figures above is a sign-off figure.
+- Finish: the GDS was written at 21:26, 3 hours 38 minutes after the start.
+- Sign-off run (``make signoff``'s own, 8 threads): ``slack`` failed.
+  Hold at FF misses by 0.46 ps (-0.000461 ns) at one endpoint, the input
+  port path from ``in_data[11]`` to ``u_ingress/beat_data[11]``, in all four
+  modes (1 of 29,599 endpoints); the other 68 items of the check passed. By
+  the time this was written ``lock``, ``placement``, ``design``, ``size``,
+  ``structure``, ``bench``, ``crossings``, ``coverage``, ``grid``, ``lvs``,
+  ``electrical``, ``parasitics``, ``corners``, ``routing``, ``equiv`` and
+  ``macros`` had passed, and the rest were running. The routed ECO had read
+  this endpoint's hold as 0.0 ps on its own extraction, short of its 5 ps
+  margin; why its hold repair stopped there was not analysed. Run 29 is
+  therefore not signed off, and the release run and hand-off views were not
+  run on it.
+
+Next: a scripted hold ECO on run 29's routed database for the input
+paths that the routed ECO leaves under its margin, then the sign-off,
+release and hand-off runs on its result; the issue asks for all of them from
+one clean-checkout ``make signoff``.
+
 
 ``make signoff`` runs each own check
 ====================================

@@ -89,9 +89,9 @@ rtl-timing-5  rtl-timing  detailed place    224.5 x 224.1   -20.2       -0.06   
 28            r28         routed ECO,       224.5 x 222.5   +7.0 (ECO)  0.0 (ECO)   +3.8       0           1,231      not read     run 25's balance with the
                           stopped                                                   (ECO)                                          route's retries; spread 56.5
                                                                                                                                    ps, 7c81edc
-29            main        routing           224.5 x 222.5   +15.0       0.0 (ECO)   0.0        0           187 (ECO)  not read     clean checkout of 0c1a465;
-                          cleanup,                          (ECO)                   (ECO)                                          see record
-                          running
+29            main        GDS, sign-off     224.5 x 222.5   +15.0       0.0 (ECO)   -0.5       0           0          not read     clean checkout of 0c1a465;
+                          FAIL (hold                        (ECO)                                                                  see record
+                          -0.46 ps)
 29a           main        global route,     224.5 x 222.5   +0.2        not read    not read   not         not run    not read     clean checkout of 24eb52e:
                           stopped                           (tree)                             converged                           clones, split taps, SLVT
                                                                                                                                    tree; see record

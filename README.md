@@ -24,15 +24,14 @@ Its whole sign-off run and its release run each gave SIGNOFF PASS with 29
 checks, and its one open item is the clock tree's insertion budget (384.2 ps
 against 336.7 ps at SS). The flow on main now clones each clock gate at its
 leaves, splits the taps by load and takes every clock cell at SLVT
-(`flow/clock_plan.tcl`, `runs/clock_gate_leaves.rst`). Run 29 builds that
-flow (0c1a465) from a clean checkout with `make signoff
-SIGNOFF_ARGS=--record`. At the time of this commit it had reached the routed
-ECO's routing cleanup: at global routing its registers arrived at 270.3 to
-330.1 ps (run 24: 344.1 to 407.9 ps), its detailed route ended at 0
-violations, and after the routed ECO (setup +15.0 ps, hold 0.0 ps on the
-flow's extraction) the clock script read 268.4 to 303.0 ps on that
-extraction, within both budgets. It has been neither finished nor signed
-off, so the insertion budget stays open. The figures below are run 27's. The
+(`flow/clock_plan.tcl`, `runs/clock_gate_leaves.rst`). Run 29 built that flow (0c1a465) from a clean checkout with `make signoff
+SIGNOFF_ARGS=--record` to GDS in 3 hours 38 minutes, with 0 router
+violations after the routing cleanup stage. After the routed ECO the clock
+script read its registers at 268.4 to 303.0 ps on the flow's extraction,
+within both clock budgets (run 24 at global routing: 344.1 to 407.9 ps). Its
+sign-off run failed on one hold endpoint at FF, by 0.46 ps (`in_data[11]` to
+`u_ingress/beat_data[11]`), so run 29 is not signed off and version 1.4 is
+not released (`runs/clock_gate_leaves.rst`). The figures below are run 27's. The
 history of runs and releases is in `runs/index.rst`.
 
 ## Targets and results
@@ -89,8 +88,9 @@ Open:
   24 and 27), after seven attempts; `signoff/pending` holds it as the
   project's own item with its figure, cause and next step. `make own-checks`
   fails on it, and on nothing else in run 27.
-- run 29, the clean-checkout build of the flow on main, is not finished;
-  version 1.4 is not released.
+- run 29, the clean-checkout build of the flow on main: its sign-off run
+  misses hold at FF by 0.46 ps at one input-port endpoint in all four modes;
+  no release run or hand-off views on it; version 1.4 is not released.
 
 ## Hand-off
 
