@@ -211,6 +211,14 @@ Figures so far:
   therefore not signed off, and the release run and hand-off views were not
   run on it.
 
+- The clock script on the final database with the sign-off run's
+  parasitics (its ``SS.spef`` and ``FF.spef``), run by hand once those were
+  written: registers at 268.4 to 303.0 ps at SS, skew 34.6 ps (budget 50.5
+  ps) and insertion 303.0 ps (budget 336.7 ps), both PASS, and every SRAM
+  21.4 to 61.0 ps ahead of the registers' mean (bound 0 to 100 ps). Run 29's
+  tree is the first of the eight attempts within the insertion budget; it
+  counts for the budget once a database built by this flow is signed off.
+
 Next: a scripted hold ECO on run 29's routed database for the input
 paths that the routed ECO leaves under its margin, then the sign-off,
 release and hand-off runs on its result; the issue asks for all of them from

@@ -26,9 +26,10 @@ against 336.7 ps at SS). The flow on main now clones each clock gate at its
 leaves, splits the taps by load and takes every clock cell at SLVT
 (`flow/clock_plan.tcl`, `runs/clock_gate_leaves.rst`). Run 29 built that flow (0c1a465) from a clean checkout with `make signoff
 SIGNOFF_ARGS=--record` to GDS in 3 hours 38 minutes, with 0 router
-violations after the routing cleanup stage. After the routed ECO the clock
-script read its registers at 268.4 to 303.0 ps on the flow's extraction,
-within both clock budgets (run 24 at global routing: 344.1 to 407.9 ps). Its
+violations after the routing cleanup stage. On the final database with the
+sign-off run's parasitics the clock script read its registers at 268.4 to
+303.0 ps, within both clock budgets (skew 34.6 ps, insertion 303.0 ps
+against 336.7 ps; run 27: 347.9 to 384.2 ps). Its
 sign-off run failed on one hold endpoint at FF, by 0.46 ps (`in_data[11]` to
 `u_ingress/beat_data[11]`), so run 29 is not signed off and version 1.4 is
 not released (`runs/clock_gate_leaves.rst`). The figures below are run 27's. The
@@ -85,7 +86,8 @@ run 27, each checked.
 Open:
 
 - the clock tree's insertion budget (384.2 ps against 336.7 ps at SS, runs
-  24 and 27), after seven attempts; `signoff/pending` holds it as the
+  24 and 27), after seven attempts, met by the eighth on run 29's final
+  database (303.0 ps), which is not signed off; `signoff/pending` holds it as the
   project's own item with its figure, cause and next step. `make own-checks`
   fails on it, and on nothing else in run 27.
 - run 29, the clean-checkout build of the flow on main: its sign-off run
