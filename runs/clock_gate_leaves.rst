@@ -205,9 +205,10 @@ Figures so far:
   the time this was written ``lock``, ``placement``, ``design``, ``size``,
   ``structure``, ``bench``, ``crossings``, ``coverage``, ``grid``, ``lvs``,
   ``electrical``, ``parasitics``, ``corners``, ``routing``, ``equiv`` and
-  ``macros`` had passed, and the rest were running. The routed ECO had read
-  this endpoint's hold as 0.0 ps on its own extraction, short of its 5 ps
-  margin; why its hold repair stopped there was not analysed. Run 29 is
+  ``macros`` had passed, and the rest were running. The routed ECO had ended
+  with hold WNS 0.0 ps on its own extraction, short of its 5 ps margin;
+  which endpoint that was, and why its hold repair stopped there, were not
+  analysed. Run 29 is
   therefore not signed off, and the release run and hand-off views were not
   run on it.
 
