@@ -201,11 +201,18 @@ Figures so far:
 - Sign-off run (``make signoff``'s own, 8 threads): ``slack`` failed.
   Hold at FF misses by 0.46 ps (-0.000461 ns) at one endpoint, the input
   port path from ``in_data[11]`` to ``u_ingress/beat_data[11]``, in all four
-  modes (1 of 29,599 endpoints); the other 68 items of the check passed. By
-  the time this was written ``lock``, ``placement``, ``design``, ``size``,
+  modes (1 of 29,599 endpoints); the other 68 items of the check passed. The run ended SIGNOFF FAIL with 26
+  checks passed and two failed: ``slack`` as above and ``drc``, one
+  V1.S.2 marker (corner-to-corner spacing of two V1 cuts) at (220.43, 47.89)
+  um. Power 174.85 mW, of which ``clock_power_mw`` 23.65 (the clean build of
+  af1173b: 171.4 and 19.4 mW), so the clones' clock-pin load and area cost
+  4.3 mW of clock power, and the power targets of release 1.4 are missed;
+  static drop 2.36% (limit 2.4%). The own checks that followed reported every
+  zone within its limit (54.2, 55.8, 61.1 and 40.7%), SLVT at 2.8% of cells,
+  and region supply and clamps passing. By then ``lock``, ``placement``, ``design``, ``size``,
   ``structure``, ``bench``, ``crossings``, ``coverage``, ``grid``, ``lvs``,
   ``electrical``, ``parasitics``, ``corners``, ``routing``, ``equiv`` and
-  ``macros`` had passed, and the rest were running. The routed ECO had ended
+  ``macros`` had passed, and the rest passed. The routed ECO had ended
   with hold WNS 0.0 ps on its own extraction, short of its 5 ps margin;
   which endpoint that was, and why its hold repair stopped there, were not
   analysed. Run 29 is

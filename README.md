@@ -31,7 +31,8 @@ sign-off run's parasitics the clock script read its registers at 268.4 to
 303.0 ps, within both clock budgets (skew 34.6 ps, insertion 303.0 ps
 against 336.7 ps; run 27: 347.9 to 384.2 ps). Its
 sign-off run failed on one hold endpoint at FF, by 0.46 ps (`in_data[11]` to
-`u_ingress/beat_data[11]`), so run 29 is not signed off and version 1.4 is
+`u_ingress/beat_data[11]`), and on one DRC marker (V1.S.2), and its clock
+power rose to 23.65 mW (run 27: 20.09 mW), so run 29 is not signed off and version 1.4 is
 not released (`runs/clock_gate_leaves.rst`). The figures below are run 27's. The
 history of runs and releases is in `runs/index.rst`.
 
@@ -91,7 +92,9 @@ Open:
   project's own item with its figure, cause and next step. `make own-checks`
   fails on it, and on nothing else in run 27.
 - run 29, the clean-checkout build of the flow on main: its sign-off run
-  misses hold at FF by 0.46 ps at one input-port endpoint in all four modes;
+  misses hold at FF by 0.46 ps at one input-port endpoint in all four modes
+  and has one DRC marker (V1.S.2); its clock power (23.65 mW) is above run
+  27's;
   no release run or hand-off views on it; version 1.4 is not released.
 
 ## Hand-off
