@@ -53,6 +53,9 @@ set ::plan_tap_leaves [expr {[info exists ::env(CLOCK_PLAN_TAP_LEAVES)] ? $::env
 # (DONT_USE_CELLS), so SLVT cells come only from here.
 set ::plan_vt [expr {[info exists ::env(CLOCK_PLAN_VT)] ? $::env(CLOCK_PLAN_VT) : "L"}]
 set ::plan_gate_cell [expr {[info exists ::env(CLOCK_PLAN_GATE_CELL)] ? $::env(CLOCK_PLAN_GATE_CELL) : "ICGx8DC_ASAP7_75t_$::plan_vt"}]
+# cell of a gate's leaf clones (and of the gate itself once cloned): a clone
+# drives one leaf cluster, so it need not be the gate's own size
+set ::plan_clone_cell [expr {[info exists ::env(CLOCK_PLAN_CLONE_CELL)] && $::env(CLOCK_PLAN_CLONE_CELL) != "" ? "$::env(CLOCK_PLAN_CLONE_CELL)_ASAP7_75t_$::plan_vt" : $::plan_gate_cell}]
 # 1 clones each clock gate at the leaves: every leaf cluster of a gate's
 # registers gets a clone of the gate in place of its leaf buffer, fed by its
 # tile's tap as an ungated leaf is (plan_gate_clones below)
@@ -74,6 +77,10 @@ set ::plan_pad_cell [expr {[info exists ::env(CLOCK_PLAN_PAD_CELL)] ? $::env(CLO
 # Liberty tables)
 set ::plan_pad_ps [expr {[info exists ::env(CLOCK_PLAN_PAD_PS)] ? $::env(CLOCK_PLAN_PAD_PS) : ($::plan_vt eq "SL" ? 26.0 : 31.0)}]
 set ::plan_balance [expr {[info exists ::env(CLOCK_PLAN_BALANCE)] ? $::env(CLOCK_PLAN_BALANCE) : 1}]
+# The balance pads each leaf up to within this window below the latest leaf
+# rather than to the latest itself: the skew budget is a spread, and every
+# pad costs clock power (0 pads every leaf to the latest).
+set ::plan_window [expr {[info exists ::env(CLOCK_PLAN_BALANCE_WINDOW_PS)] ? $::env(CLOCK_PLAN_BALANCE_WINDOW_PS) : 0.0}]
 set ::plan_ndr [expr {[info exists ::env(CLOCK_PLAN_NDR)] ? $::env(CLOCK_PLAN_NDR) : 1}]
 # where plan_rebalance runs: the routed ECO by default, the global route's
 # estimate with CLOCK_GRT_BALANCE (clock_grt_balance.tcl)
@@ -88,6 +95,9 @@ set ::plan_branch_span [expr {[info exists ::env(CLOCK_PLAN_BRANCH_SPAN_UM)] ? $
 set ::plan_small BUFx12_ASAP7_75t_$::plan_vt
 set ::plan_small_levels [expr {[info exists ::env(CLOCK_PLAN_SMALL_LEVELS)] ? $::env(CLOCK_PLAN_SMALL_LEVELS) : 2}]
 set ::plan_large BUFx24_ASAP7_75t_$::plan_vt
+# the taps (H-tree level CLOCK_PLAN_TAP_LEVEL) and their copies drive at
+# most CLOCK_PLAN_TAP_LOADS clones and leaf buffers within one tile
+set ::plan_tap_cell [expr {[info exists ::env(CLOCK_PLAN_TAP_CELL)] && $::env(CLOCK_PLAN_TAP_CELL) != "" ? "$::env(CLOCK_PLAN_TAP_CELL)_ASAP7_75t_$::plan_vt" : $::plan_large}]
 set ::plan_count 0
 
 # bisection of items {x y payload} along the longer side at the median,
@@ -250,7 +260,7 @@ proc plan_htree_node {level ix iy} {
   set y [expr {int($y0 + ($iy + 0.5) * ($y1 - $y0) / $tiles)}]
   lassign [plan_point $x $y 0] x y
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::plan_large]
+  set master [[ord::get_db] findMaster [expr {$level == $::plan_tap_level ? $::plan_tap_cell : $::plan_large}]]
   set name "clkplan_$::plan_tag\_h${level}_${ix}_$iy"
   set inst [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block ${name}_net]
@@ -297,7 +307,7 @@ proc plan_htree_at {level x y} {
 # ::plan_cloned_gates records the gate for the SRAM clocks of cts.tcl.
 proc plan_gate_clones {gate sinks switched tap_level clock_net} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::plan_gate_cell]
+  set master [[ord::get_db] findMaster $::plan_clone_cell]
   set gate_net [[$gate findITerm GCLK] getNet]
   set enable [[$gate findITerm ENA] getNet]
   set test_enable [[$gate findITerm SE] getNet]
@@ -323,7 +333,7 @@ proc plan_gate_clones {gate sinks switched tap_level clock_net} {
     lassign [plan_point [expr {$x / [llength $cluster]}] [expr {$y / [llength $cluster]}] $switched] x y
     if {$index == 0} {
       set clone $gate
-      if {[[$gate getMaster] getName] != $::plan_gate_cell} {
+      if {[[$gate getMaster] getName] != $::plan_clone_cell} {
         $gate swapMaster $master
       }
       set net $gate_net
@@ -366,7 +376,7 @@ proc plan_gate_clones {gate sinks switched tap_level clock_net} {
 # at its own place, each driving some of those wires, share that load.
 proc plan_split_level {level max_loads at_centre} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::plan_large]
+  set master [[ord::get_db] findMaster [expr {$level == $::plan_tap_level ? $::plan_tap_cell : $::plan_large}]]
   set added 0
   dict for {key net} $::plan_htree {
     if {[lindex $key 0] != $level} {
@@ -875,7 +885,7 @@ proc plan_balance {port_name} {
         if {![dict exists $gaps $inst]} {
           continue
         }
-        set count [expr {int(floor(([dict get $gaps $inst] - $taken) / $pad_delay))}]
+        set count [expr {int(floor(([dict get $gaps $inst] - $::plan_window - $taken) / $pad_delay))}]
         if {$count > 0} {
           plan_pad $inst [dict get $nodes $inst input] $count $pad_cell
           incr added $count
@@ -887,7 +897,7 @@ proc plan_balance {port_name} {
       }
     } else {
       dict for {inst gap} $gaps {
-        set count [expr {int(round($gap / $pad_delay))}]
+        set count [expr {int(round(($gap - $::plan_window) / $pad_delay))}]
         if {$count > 0} {
           plan_pad $inst [dict get $nodes $inst input] $count $pad_cell
           incr added $count
@@ -987,7 +997,13 @@ proc plan_rebalance {port_name} {
   # each leaf's arrival as the balance expects it, by leaf name
   set ::plan_predicted [dict create]
   dict for {inst time} $arrivals {
-    set count [expr {int(round(($target - $time) / $pad_delay))}]
+    if {$time < $target - $::plan_window} {
+      set count [expr {int(round(($target - $::plan_window - $time) / $pad_delay))}]
+    } elseif {$time > $target} {
+      set count [expr {int(round(($target - $time) / $pad_delay))}]
+    } else {
+      set count 0
+    }
     set kept [expr {$count < 0 ? -min(-$count, [llength [dict get $chains $inst]]) : $count}]
     dict set ::plan_predicted [$inst getName] [expr {$time + $kept * $pad_delay}]
     if {$count > 0} {
@@ -1010,10 +1026,10 @@ proc plan_rebalance {port_name} {
   }
   set values [dict values $arrivals]
   utl::info FLW 990 [format "Planned tree of %s on %s: leaf arrivals %.1f to %.1f ps at the slow corner%s,\
-    target %.1f ps, pad delay %.1f ps; %d pads added, %d removed." $port_name $::plan_parasitics \
+    target %.1f ps, window %.1f ps, pad delay %.1f ps; %d pads added, %d removed." $port_name $::plan_parasitics \
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
     [expr {$::plan_eco_balance >= 2 ? " after the branches were padded again ($branch_removed fewer pads above the leaves)" : ""}] \
-    $target $pad_delay $added $removed]
+    $target $::plan_window $pad_delay $added $removed]
 
   # The SRAMs' own clock buffers hang on nets above the leaves and take none
   # of the leaves' pads, so an SRAM may now arrive too far ahead of the

@@ -124,6 +124,19 @@ export CLOCK_PLAN_VT          ?= SL
 export CLOCK_PLAN_GATE_LEAVES ?= 1
 export CLOCK_PLAN_TAP_LOADS   ?= 6
 export CLOCK_PLAN_NODE_LOADS  ?=
+# Clock power (probes p16 to p23 on one placement, slow corner, placement
+# estimate, the tool's default activity): the tree of run 29 (p16) drew
+# 19.6 mW, of it 10.9 mW in its 560 buffers (225 BUFx24, 186 of them taps
+# and their copies), 4.2 mW in 574 ICGx8DC clones and 4.5 mW in 895 pads.
+# A clone drives one leaf cluster, so ICGx5 serves (clock pin 2.35 fF against
+# 6.39 fF); a tap drives at most six clones and leaf buffers in its tile, so
+# BUFx12 serves; and the balance pads each leaf only to within
+# CLOCK_PLAN_BALANCE_WINDOW_PS of the latest, since the budget is a spread.
+# Together (p20): 13.2 mW, 511 pads, the latest leaf at 343.0 ps against
+# 364.7 ps after the balance, spread 31.6 ps against 44.3 ps.
+export CLOCK_PLAN_CLONE_CELL  ?= ICGx5
+export CLOCK_PLAN_TAP_CELL    ?= BUFx12
+export CLOCK_PLAN_BALANCE_WINDOW_PS ?= 12
 # 1 balances the planned tree's branches and leaves again on a global route at
 # the end of the tree step (clock_grt_balance.tcl). Run 26 took 30 pads off
 # above the leaves without their delay coming back, set the leaves' target
@@ -164,6 +177,11 @@ export ECO_ROUTE_ITERATIONS   ?= 12
 # repairs still see its old wires, so a second round repairs on the new ones.
 export ECO_ROUNDS             ?= 2
 export ECO_HOLD_MARGIN_PS     ?= 5
+# endpoints that repair_timing -hold leaves under the margin get delay buffers
+# (eco.tcl, eco_hold_topup) while their setup slack stays above the guard
+export ECO_HOLD_CELL          ?= BUFx2_ASAP7_75t_R
+export ECO_HOLD_SETUP_GUARD_PS ?= 30
+export ECO_HOLD_PASSES        ?= 4
 # routes again after DRT-1231 (a pin without access point), each on a new pin
 export ECO_ROUTE_RETRIES      ?= 4
 export CLOCK_LEAF_SLEW_PS     ?= 55

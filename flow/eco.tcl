@@ -63,6 +63,81 @@ proc eco_state {} {
   return $state
 }
 
+# hold top-up
+# repair_timing -hold can stop with endpoints still under its margin (run 29
+# ended its routed ECO at 0.0 ps, and the sign-off run then read -0.46 ps at
+# FF on one input-port path). Each endpoint still under ECO_HOLD_MARGIN_PS
+# gets a delay buffer (ECO_HOLD_CELL) in front of its pin, placed at the pin,
+# as long as its setup slack stays above ECO_HOLD_SETUP_GUARD_PS; a pin whose
+# setup slack is smaller is reported and left. Up to ECO_HOLD_PASSES passes.
+proc eco_hold_topup {round} {
+  set block [ord::get_db_block]
+  set margin $::env(ECO_HOLD_MARGIN_PS)
+  set guard $::env(ECO_HOLD_SETUP_GUARD_PS)
+  set cell $::env(ECO_HOLD_CELL)
+  set added 0
+  set left {}
+  for {set pass 1} {$pass <= $::env(ECO_HOLD_PASSES)} {incr pass} {
+    set pins {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 \
+                        -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
+      set pin [$path_end pin]
+      set name [get_full_name $pin]
+      if {[dict exists $pins $name]} {
+        continue
+      }
+      dict set pins $name [list $pin [$path_end slack]]
+    }
+    if {[dict size $pins] == 0} {
+      break
+    }
+    set pass_added 0
+    dict for {name item} $pins {
+      lassign $item pin hold_slack
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm == "NULL" || $iterm == ""} {
+        # an output port's own hold check
+        utl::warn FLW 932 [format "ECO round %d: hold %.1f ps at port %s is left" \
+          $round [expr {$hold_slack * 1e12}] $name]
+        lappend left $name
+        continue
+      }
+      set setup_paths [find_timing_paths -path_delay max -to $pin -group_path_count 1]
+      if {$setup_paths == {}} {
+        lappend left $name
+        continue
+      }
+      set setup_slack [[lindex $setup_paths 0] slack]
+      if {$setup_slack < $guard * 1e-12} {
+        utl::warn FLW 959 [format "ECO round %d: hold %.1f ps at %s is left, its setup slack is %.1f ps" \
+          $round [expr {$hold_slack * 1e12}] $name [expr {$setup_slack * 1e12}]]
+        lappend left $name
+        continue
+      }
+      lassign [lrange [$iterm getAvgXY] 1 2] x y
+      set buffer_name eco_hold_${round}_$::eco_hold_count
+      # insert_buffer appends a number to the names that it is given
+      set sta_inst [insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+        -buffer_name $buffer_name -net_name eco_hold_net_${round}_$::eco_hold_count]
+      incr ::eco_hold_count
+      set inst [expr {$sta_inst == "" ? "NULL" : [sta::sta_to_db_inst $sta_inst]}]
+      if {$inst == "NULL" || $inst == ""} {
+        utl::error FLW 933 "Hold top-up: buffer $buffer_name was not inserted at $name."
+      }
+      $inst setLocation [expr {int($x)}] [expr {int($y) - int($y) % 270}]
+      $inst setPlacementStatus PLACED
+      incr pass_added
+    }
+    incr added $pass_added
+    if {$pass_added == 0} {
+      break
+    }
+  }
+  utl::info FLW 958 [format "ECO round %d: hold top-up added %d %s buffers; %d endpoints left under the %s ps margin by their setup slack; hold WNS %.1f ps" \
+    $round $added $cell [llength [lsort -unique $left]] $margin [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+set ::eco_hold_count 0
+
 proc eco_round {round} {
   set block [ord::get_db_block]
   set before [eco_state]
@@ -83,6 +158,7 @@ proc eco_round {round} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -allow_setup_violations
+  eco_hold_topup $round
 
   # legalization of new, resized and moved cells only
   set locked {}
