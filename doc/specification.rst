@@ -580,37 +580,51 @@ Clock tree
 
 ``vclk`` is built from a plan (``flow/clock_plan.tcl``) rather than by the
 tree builder, whose nine-level tree missed both budgets below (run 21). Every
-register sits six cells below the port:
+register, gated or not, sits six cells below the port:
 
 - a BUFx24 trunk buffer at the port, which drives the 142 um to the core's
   centre;
 - an H-tree of BUFx24 buffers at the centres of the core, its quarters and
-  its sixteenths (levels 0 to 2), each driving the four of the level below,
-  down to one tap in each occupied 28 x 28 um tile (level 3);
-- leaf buffers (BUFx12), each over a cluster of at most 30 registers spanning
-  at most 20 um, cut from the registers of one clock net and one supply by
-  bisection, and each fed by the tap of its tile.
+  its sixteenths (levels 0 to 2), each driving the four of the level below;
+- taps (BUFx12) at level 3, one in each occupied 28 x 28 um tile, each split
+  into copies at the centres of groups of at most six loads, every copy fed
+  by the same level-2 node;
+- at the leaves, over each cluster of at most 30 registers spanning at most
+  20 um, cut from the registers of one clock net and one supply by
+  bisection: a leaf buffer (BUFx12) over ungated registers, or a clone of
+  the registers' clock gate (ICGx5), with the gate's enable and test enable,
+  over gated ones. Each is fed by the tap of its tile.
 
-The 33 clock gates are sized from ICGx1 to ICGx8DC, which drives like a
-BUFx12, and each gate takes the place of one H-tree level: a gate drives its
-own leaves directly when they lie in one tap tile, and otherwise one BUFx12 in
-each tile that they occupy, and it moves to the centre of what it drives.
-A gate hangs on a driver of its own at its level, fed like that level's
-H-tree node, so the H-tree's nets keep their short and even loads. The
-region's gate lies in the fence, and its tile buffers and leaves join the
-region's group on VDD_SW; the H-tree's always-on buffers are kept out of the
-fence and out of the macros. The trunk, the H-tree's levels 0 to 2, the
-gates' drivers and the nets of gates that span several tiles are routed at
-twice the minimum width and spacing on M2 to M7.
+Every cell of the tree, the balance pads and the SRAMs' clock cells are SLVT.
+The flow keeps SLVT out of synthesis and repair, so only the tree uses it.
+The enable of a cloned gate is a data net, buffered by the tree step's repair
+and held by the clones' setup and hold checks. Clones of the region's gate lie
+in the fence on VDD_SW and join the region's group; the H-tree's always-on
+buffers are kept out of the fence and out of the macros. The trunk and the
+H-tree's levels 0 and 1 are routed at twice the minimum spacing on M2 to M7.
+The level-2 nets keep the layers' own spacing, since with the taps split the
+global router did not converge with the rule on them (run 29a).
+
+Up to release 1.3 each gate took the place of one H-tree level and drove leaf
+buffers of its own. Its branches were the latest, and the balance padded every
+other leaf up to them. Gates at the leaves took the latest leaf before the
+balance from 444.1 to 397.4 ps on the tree step's estimate, and SLVT a
+further 40 to 50 ps (run records, clock gates at the leaves). The clone's
+size, the tap's size and the balance window below were chosen for clock
+power: the tree of run 29 (ICGx8DC clones, BUFx24 taps, no window) drew
+19.6 mW on a placement estimate, and the tree as built now 13.2 mW on the
+same placement (run records, clock power).
 
 Equal stage counts still leave the leaves spread by wire lengths and loads
 (134 ps on the tree step's estimate in run 22). Each branch whose leaves are
-all early is therefore delayed by chains of BUFx4 (about 31 ps each) ahead of
-its highest node, and then each leaf by what remains, on the tree step's
-estimate. Routing spreads the leaves again, so the routed ECO's first round
+all early is therefore delayed by chains of BUFx4 (about 26 ps each at SLVT)
+ahead of its highest node, and then each leaf by what remains, on the tree
+step's estimate, to within 12 ps below the latest leaf: the budget is a
+spread, and each pad costs clock power. Routing spreads the leaves again, so the routed ECO's first round
 repeats the balance on the routed extraction: each leaf gains or loses whole
 BUFx4 ahead of it towards the latest arrival that every leaf can reach by
-losing the chain of pads directly ahead of it. The pads that the tree step
+losing the chain of pads directly ahead of it, again to within 12 ps below
+it. The pads that the tree step
 put ahead of whole branches stay, although routing the nets above the leaves
 on M6 and M7 shortens the long gated branches more than the tree step's
 estimate, with every clock wire on M5, foresaw. Balancing those branches
@@ -644,8 +658,9 @@ The SRAMs are clocked ahead of their registers. Each SRAM input is driven
 straight from a register, and the SRAM views ask for 50 ps of hold, so an SRAM
 clocked with its registers needs four or five hold buffers on each of about
 2,500 inputs. Each SRAM instead has a BUFx12 of its own beside its pin edge,
-fed from the tree two levels above the leaves (an H-tree level 2 node, or the
-region's gate), which clocks it about one stage early. ``pm_clk`` drives its
+fed from an H-tree level 2 node, which clocks it about one stage early. An
+SRAM behind the region's gate has a clone of that gate (ICGx8DC) in place of
+the buffer, fed in the same way. ``pm_clk`` drives its
 eight registers through its own trunk buffer and one leaf.
 
 The tree is held to two budgets at SS, both taken from the period (841.8 ps

@@ -128,12 +128,13 @@ export CLOCK_PLAN_NODE_LOADS  ?=
 # estimate, the tool's default activity): the tree of run 29 (p16) drew
 # 19.6 mW, of it 10.9 mW in its 560 buffers (225 BUFx24, 186 of them taps
 # and their copies), 4.2 mW in 574 ICGx8DC clones and 4.5 mW in 895 pads.
-# A clone drives one leaf cluster, so ICGx5 serves (clock pin 2.35 fF against
-# 6.39 fF); a tap drives at most six clones and leaf buffers in its tile, so
-# BUFx12 serves; and the balance pads each leaf only to within
-# CLOCK_PLAN_BALANCE_WINDOW_PS of the latest, since the budget is a spread.
-# Together (p20): 13.2 mW, 511 pads, the latest leaf at 343.0 ps against
-# 364.7 ps after the balance, spread 31.6 ps against 44.3 ps.
+# A clone drives one leaf cluster, so ICGx5 serves (clock pin 2.20 fF
+# against 5.94 fF in the slow SLVT Liberty); a tap drives at most six clones
+# and leaf buffers in its tile, so BUFx12 serves; and the balance pads each
+# leaf only to within CLOCK_PLAN_BALANCE_WINDOW_PS of the latest, since the
+# budget is a spread. Together (p20): 13.2 mW, 511 pads, the latest leaf at
+# 343.0 ps against 364.7 ps after the balance, spread 31.6 ps against
+# 44.3 ps.
 export CLOCK_PLAN_CLONE_CELL  ?= ICGx5
 export CLOCK_PLAN_TAP_CELL    ?= BUFx12
 export CLOCK_PLAN_BALANCE_WINDOW_PS ?= 12

@@ -107,6 +107,22 @@ g1            g1          global route,     224.5 x 222.5   not read    not read
                           stopped                                                              converged                           29a's tree step
 g2            g2          global route      224.5 x 222.5   not read    not read    not read   0           not run    not read     g1 with the level-2 nets at
                           (probe)                                                                                                  the layers' own spacing
+p16           k0          clock tree        224.5 x 222.5   +0.2        not read    not read   not routed  not run    not read     run 29's tree step again on a new
+                          (probe)                           (tree)                                                                 placement, see record
+p17           k5          clock tree        224.5 x 222.5   +0.1        not read    not read   not routed  not run    not read     p16 with ICGx5 clones
+                          (probe)                           (tree)
+p18           kw          clock tree        224.5 x 222.5   +0.6        not read    not read   not routed  not run    not read     p16 with a 12 ps balance window
+                          (probe)                           (tree)
+p19           k5w         clock tree        224.5 x 222.5   +0.9        not read    not read   not routed  not run    not read     p17 and p18
+                          (probe)                           (tree)
+p20           t1          clock tree        224.5 x 222.5   +1.0        not read    not read   not routed  not run    not read     p19 with BUFx12 taps, kept
+                          (probe)                           (tree)
+p22           t3          clock tree        224.5 x 222.5   +0.2        not read    not read   not routed  not run    not read     p20 with a 16 ps window
+                          (probe)                           (tree)
+p23           t4          clock tree        224.5 x 222.5   +0.0        not read    not read   not routed  not run    not read     p20 with taps of eight loads
+                          (probe)                           (tree)
+p21           t2          clock tree,       224.5 x 222.5   not read    not read    not read   not routed  not run    not read     p20 with taps of ten loads
+                          failed                                                                                                   (DPL-0036)
 p11           p11         clock tree,       224.5 x 222.5   not read    not read    not read   not routed  not run    not read     taps at H-tree level 2 on run
                           failed                                                                                                   24's placement (DPL-0036)
 p10           r23         clock tree        224.5 x 222.5   not read    not read    not read   not routed  not run    not read     gate lift 1 on run 22's
@@ -194,6 +210,10 @@ Records:
   converge, and probes g1 and g2 that found the cause; run 29, the release
   1.4 build from a clean checkout; ``make signoff`` running each own check
   when one fails.
+- ``clock_power.rst``: probes p16 to p23, where the tree's clock power goes
+  and the three changes that cut it (ICGx5 clones, BUFx12 taps, a 12 ps
+  balance window); the routed ECO's hold top-up; run 30, the second clean
+  checkout of release 1.4.
 - ``eco_route.rst``: runs 14 to 17, the router's patches that the fill
   stage's extraction dropped, and the routed ECO's detailed routes.
 - ``rtl_timing.rst``: runs rtl-timing-1 to rtl-timing-5, the RTL changes that the placed
@@ -216,7 +236,8 @@ with the RTL of 48f0a44 and f94add0.
 Releases
 ========
 
-- Version 1.4 (tag ``v1.4``): run 29, see ``clock_gate_leaves.rst``.
+- Version 1.4: not released. Run 29 (``clock_gate_leaves.rst``) failed its
+  sign-off run; run 30 (``clock_power.rst``) is its next build.
 - Version 1.3 (tag ``v1.3``): run 27, run 24's routed database (built by the
   flow of c5577b5) through the routing cleanup stage, ``route_clean.rst``.
   Its whole sign-off run and its release run (13 cores, 29 minutes) each gave

@@ -1,0 +1,112 @@
+==============================================
+Clock power: clone size, tap size, pad window
+==============================================
+
+Probes p16 to p23 and run 30. Run 29, the first clean build with the gate
+clones, split taps and SLVT clock cells, met the insertion budget on its
+sign-off parasitics (303.0 ps against 336.7 ps), but its sign-off run read
+``clock_power_mw`` 23.65 mW against a target below 19.4 mW and ``power_mw``
+174.85 mW against a target below 171.4 mW. Its sign-off run also failed hold
+at FF by 0.46 ps at one input-port endpoint (``in_data[11]`` to
+``u_ingress/beat_data[11]``) and drc at one V1.S.2 marker.
+
+The machine was replaced between sessions, so run 29's databases were gone.
+Every probe below ran the tree step alone (``make flow-do-cts``, 3 threads)
+on one placement made from commit 16fa58f (``make flow-place``, 8 threads;
+synthesis, floorplan and placement files are those of run 30's commit). The
+figures are the tree step's own messages (FLW-0987 and FLW-0988: each leaf's
+mean register arrival at SS on the placement estimate, before and after the
+balance) and a probe script, not committed, that loads the step's database
+with the flow's libraries, estimates parasitics from placement (clock wires
+on M5), propagates the clocks and runs ``report_power -corner slow`` with
+the tool's default activity, for the whole design and for the clock cells
+by kind and master. These are relative figures: the sign-off run reads
+power at the typical corner on a simulated workload with extracted
+parasitics. For the same tree (p16 against run 29) the probe read 19.6 mW
+where the sign-off run read 23.65 mW after the routed ECO.
+
+Probe p16 reproduced run 29's tree step exactly: leaves at 283.8 to
+345.9 ps before the balance and 320.4 to 364.7 ps after it, 895 pads.
+
+Where the clock power goes (p16)
+================================
+
+Of 19.6 mW in the clock group:
+
+- 560 tree buffers, 10.9 mW: 225 BUFx24 (6.4 mW), of which 186 are the taps
+  and their copies, and 335 BUFx12 leaf buffers (4.6 mW). Internal power is
+  most of it (7.8 mW).
+- 574 ICGx8DC clones, 4.2 mW. A clone drives one leaf cluster (at most 30
+  registers within 20 um), yet its clock pin is 5.94 fF in the slow SLVT
+  Liberty against 2.20 fF for ICGx5, and every tap drives up to six of them.
+- 895 BUFx4 balance pads, 4.5 mW.
+
+Changes
+=======
+
+All three are options of ``flow/clock_plan.tcl`` set in ``flow/config.mk``.
+
+- ``CLOCK_PLAN_CLONE_CELL = ICGx5``: the clones (and the gate itself, clone
+  0) are ICGx5 at the tree's Vt. The six SRAM clones of the region's gate
+  stay ICGx8DC. At 23 fF the slow ICGx5 is about 16 ps slower than ICGx8DC,
+  but each tap's load falls by 3.7 fF a clone.
+- ``CLOCK_PLAN_TAP_CELL = BUFx12``: H-tree nodes at the tap level and the
+  taps' copies (``plan_split_level``) are BUFx12 in place of BUFx24. A tap
+  drives at most six clones and leaf buffers within its 28 um tile. Its
+  input pin is half a BUFx24's, which lightens the level-2 nets.
+- ``CLOCK_PLAN_BALANCE_WINDOW_PS = 12``: the balance pads each leaf only to
+  within 12 ps below the latest, in the tree step (``plan_balance``) and in
+  the routed ECO (``plan_rebalance``). The skew budget is a spread of
+  50.5 ps, and run 29's sign-off spread was 34.6 ps with a window of 0.
+
+Probes
+======
+
+Clock group and total power are the probe script's (slow corner, placement
+estimate); hold buffers are the tree step's repair (RSZ-0032).
+
+=====  =======  =================================  ============  =====  ==============  ========  ========  =========
+probe  variant  change against p16                 before (ps)   pads   after (ps)      clock     total     hold bufs
+=====  =======  =================================  ============  =====  ==============  ========  ========  =========
+p16    k0       none (run 29's settings)           283.8-345.9   895    320.4-364.7     19.6 mW   174 mW    2,919
+p17    k5       ICGx5 clones                       278.3-353.6   756    327.5-361.6     16.9 mW   172 mW    2,827
+p18    kw       window 12 ps                       283.8-345.9   478    309.2-354.4     18.3 mW   173 mW    3,878
+p19    k5w      p17 and p18                        278.3-353.6   571    320.6-351.9     16.2 mW   171 mW    3,231
+p20    t1       p19 and BUFx12 taps                275.9-343.0   511    311.4-343.0     13.2 mW   168 mW    3,242
+p21    t2       p20 with taps of ten loads         282.4-341.8   513    309.3-341.8     failed    failed    failed
+p22    t3       p20 with a 16 ps window            275.9-343.0   410    305.9-343.0     12.9 mW   168 mW    3,493
+p23    t4       p20 with taps of eight loads       282.4-345.5   669    313.6-345.5     13.2 mW   169 mW    4,989
+=====  =======  =================================  ============  =====  ==============  ========  ========  =========
+
+- p20 is kept. Of its 13.2 mW: 537 BUFx12 7.4 mW, 23 BUFx24 0.9 mW, 571
+  ICGx5 clones 2.7 mW, 511 pads 2.1 mW. Its latest leaf after the balance is
+  21.7 ps earlier than p16's, its spread 31.6 ps against 44.3 ps. It needs
+  323 more hold buffers at the tree step (3,242), which the total includes.
+- p21 (``CLOCK_PLAN_TAP_LOADS = 10``) halved the further taps (75 against
+  152) but stopped in the tree step's legalization (DPL-0036, ``cts.tcl``).
+  Not kept.
+- p22 saves 0.3 mW more than p20 for 5.5 ps more spread and 251 more hold
+  buffers. Not kept: the routed spread must stay under 50.5 ps.
+- p23 (eight loads a tap) has fewer further taps (104) but more pads (669),
+  the same power and 4,989 hold buffers. Not kept.
+
+Hold top-up in the routed ECO
+=============================
+
+Run 29's routed ECO ended with hold WNS 0.0 ps on its own extraction, short
+of its 5 ps margin (``ECO_HOLD_MARGIN_PS``); why ``repair_timing -hold``
+stopped there was not read before its logs were lost. ``eco.tcl``
+(``eco_hold_topup``) now lists, after ``repair_timing -hold`` in each ECO
+round, every endpoint still under the margin and puts a BUFx2 (RVT) in
+front of its pin with ``insert_buffer``, placed at the pin and legalized
+with the round's other new cells, as long as the endpoint's setup slack is
+at least 30 ps; an endpoint with less, or an output port, is reported
+(FLW-0959, FLW-0932) and left. Up to four passes. The procedure was tried
+once on a placed database with ideal clocks, where many SRAM inputs are
+under the margin: it inserted buffers and the hold WNS rose from -13.1 to
+-3.9 ps in two passes. Its effect on a routed database is run 30's.
+
+The one V1.S.2 marker of run 29 (V1 corner-to-corner spacing, at 220.43,
+47.89 um) was not analysed: its database is gone. The router's rules do
+not hold that spacing, so such a marker can come back in any run; the flow
+has no step that finds or repairs one.
