@@ -70,6 +70,9 @@ set ::plan_node_loads [split [expr {[info exists ::env(CLOCK_PLAN_NODE_LOADS)] ?
 set ::plan_gate_lift [expr {[info exists ::env(CLOCK_PLAN_GATE_LIFT)] ? $::env(CLOCK_PLAN_GATE_LIFT) : 0}]
 set ::plan_eco_balance [expr {[info exists ::env(CLOCK_ECO_BALANCE)] ? $::env(CLOCK_ECO_BALANCE) : 1}]
 set ::plan_macro_ahead [expr {[info exists ::env(CLOCK_PLAN_MACRO_AHEAD_PS)] ? $::env(CLOCK_PLAN_MACRO_AHEAD_PS) : 85.0}]
+# least lead of an SRAM clock pin over the registers' mean at the slow corner
+# in the routed balance (plan_rebalance); 0 leaves late SRAMs as they are
+set ::plan_macro_lead [expr {[info exists ::env(CLOCK_PLAN_MACRO_LEAD_PS)] ? $::env(CLOCK_PLAN_MACRO_LEAD_PS) : 0.0}]
 set ::plan_gate_move [expr {[info exists ::env(CLOCK_PLAN_GATE_MOVE)] ? $::env(CLOCK_PLAN_GATE_MOVE) : 1}]
 set ::plan_pad_cell [expr {[info exists ::env(CLOCK_PLAN_PAD_CELL)] ? $::env(CLOCK_PLAN_PAD_CELL) : "BUFx4_ASAP7_75t_$::plan_vt"}]
 # a pad's delay at the slow corner before the routed balance measures it:
@@ -1038,6 +1041,25 @@ proc plan_rebalance {port_name} {
   # 100 ps). Each SRAM clock pin more than CLOCK_PLAN_MACRO_AHEAD_PS ahead of
   # the leaves' target (late arrivals, so about 5% above the script's
   # midway figures) gets whole pads ahead of its buffer.
+  # The registers' mean as the balance expects it. An SRAM clock cell hangs
+  # on a net above the leaves and takes none of their pads, so with fewer
+  # leaf pads (the balance window) an SRAM can stand too close to the
+  # registers' mean: run 30's clock script read two coarse-row SRAMs, clocked
+  # through clones of the region's gate, 8.4 and 9.2 ps ahead of the mean at
+  # SS and 8.2 and 9.0 ps behind it at FF, where the clone's delay weighs
+  # more. An SRAM clock cell that stands less than CLOCK_PLAN_MACRO_LEAD_PS
+  # ahead of the mean at SS moves to the input net of the buffer that drives
+  # it, one stage up, unless that would put it more than
+  # CLOCK_PLAN_MACRO_AHEAD_PS ahead.
+  set reg_sum 0.0
+  set reg_count 0
+  dict for {inst time} $arrivals {
+    set count [llength [dict get $nodes $inst registers]]
+    set reg_sum [expr {$reg_sum + [dict get $::plan_predicted [$inst getName]] * $count}]
+    incr reg_count $count
+  }
+  set reg_mean [expr {$reg_count > 0 ? $reg_sum / $reg_count : $target}]
+  set macro_moved 0
   set macro_pads 0
   set macro_seen 0
   set ahead_min ""
@@ -1062,6 +1084,34 @@ proc plan_rebalance {port_name} {
     }
     set time [expr {$time - [plan_shift_of $inst] * $pad_delay}]
     incr macro_seen
+    if {$::plan_macro_lead > 0 && $reg_mean - $time < $::plan_macro_lead} {
+      set input [dict get $node input]
+      set driver ""
+      foreach iterm [[$input getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      set moved 0
+      if {$driver != "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+        set name [string map {\\ {}} [$driver getName]]
+        set skipped [expr {[plan_arrival [get_pins $name/Y]] - [plan_arrival [get_pins $name/A]]}]
+        if {max($reg_mean, $target) - ($time - $skipped) <= $::plan_macro_ahead} {
+          set upper [[$driver findITerm A] getNet]
+          $input disconnect
+          $input connect $upper
+          utl::info FLW 998 [format "%s at %.1f ps, %.1f ps ahead of the registers' mean %.1f ps: its clock cell %s moves ahead of %s (%.1f ps) onto %s." \
+            $clock_pin $time [expr {$reg_mean - $time}] $reg_mean [$inst getName] [$driver getName] $skipped [$upper getName]]
+          set time [expr {$time - $skipped}]
+          incr macro_moved
+          set moved 1
+        }
+      }
+      if {!$moved} {
+        utl::warn FLW 999 [format "%s at %.1f ps is only %.1f ps ahead of the registers' mean %.1f ps, and its clock cell %s stays." \
+          $clock_pin $time [expr {$reg_mean - $time}] $reg_mean [$inst getName]]
+      }
+    }
     if {$ahead_min == "" || $target - $time < $ahead_min} {
       set ahead_min [expr {$target - $time}]
     }
@@ -1075,7 +1125,8 @@ proc plan_rebalance {port_name} {
   }
   set latest [expr {$ahead_min == "" ? "" : [format ", the latest %.1f ps ahead of the target" $ahead_min]}]
   utl::info FLW 994 [format "Planned tree of %s on %s: %d SRAM clock buffers%s,\
-    %d pads ahead of them (bound %.1f ps ahead of the target)." $port_name $::plan_parasitics $macro_seen $latest $macro_pads $::plan_macro_ahead]
+    %d pads ahead of them (bound %.1f ps ahead of the target), %d moved one stage up (least lead %.1f ps over the registers' mean %.1f ps)." \
+    $port_name $::plan_parasitics $macro_seen $latest $macro_pads $::plan_macro_ahead $macro_moved $::plan_macro_lead $reg_mean]
 }
 
 # Pads above the leaves, balanced again on the routed extraction

@@ -138,6 +138,12 @@ export CLOCK_PLAN_NODE_LOADS  ?=
 export CLOCK_PLAN_CLONE_CELL  ?= ICGx5
 export CLOCK_PLAN_TAP_CELL    ?= BUFx12
 export CLOCK_PLAN_BALANCE_WINDOW_PS ?= 12
+# With the window the registers' mean comes earlier while the SRAMs' clock
+# cells, above the leaves, do not: run 30's clock script read two coarse-row
+# SRAMs behind the mean at FF (8.2 and 9.0 ps) though ahead of it at SS (9.2
+# and 8.4 ps). The routed balance moves an SRAM clock cell that stands less
+# than CLOCK_PLAN_MACRO_LEAD_PS ahead of the mean at SS one stage up.
+export CLOCK_PLAN_MACRO_LEAD_PS ?= 25
 # 1 balances the planned tree's branches and leaves again on a global route at
 # the end of the tree step (clock_grt_balance.tcl). Run 26 took 30 pads off
 # above the leaves without their delay coming back, set the leaves' target
