@@ -110,3 +110,79 @@ The one V1.S.2 marker of run 29 (V1 corner-to-corner spacing, at 220.43,
 47.89 um) was not analysed: its database is gone. The router's rules do
 not hold that spacing, so such a marker can come back in any run; the flow
 has no step that finds or repairs one.
+
+Run 30: clean checkout of 0257536
+=================================
+
+A clean clone of 0257536 (probe p20's settings as the flow's defaults, and
+the hold top-up), an empty build folder, ``make signoff
+SIGNOFF_ARGS=--record`` with the default thread counts (8 for the flow, 14
+for the detailed router), on a machine with 15 cores and other work on
+cores 8 to 14.
+
+Stage times (from the results' time stamps; start 23:42:25):
+
+==================  =======  ==================================================
+stage               minutes  figures
+==================  =======  ==================================================
+synthesis           2.8
+floorplan           1.2
+placement           5.7
+clock tree          3.1      511 pads, leaves 311.4 to 343.0 ps (estimate), as p20
+global route        17.1     no overflow; setup +25.0 ps, 1,943 hold buffers
+detailed route      16.2     0 violations
+routed ECO          25.4     two rounds, see below
+routing cleanup     0.4      nothing to clean
+finish, GDS         3.8      GDS 1 hour 15.7 minutes after the start
+sign-off run        18.8     ``-j 8``, SIGNOFF PASS
+==================  =======  ==================================================
+
+Routed ECO (the flow's extraction): routed, setup +14.4 ps and hold +3.1 ps.
+The routed balance (FLW-0990) read the leaves at 255.9 to 307.2 ps, target
+296.9 ps less the 12 ps window, pad delay 24.9 ps: 33 pads added, none
+removed; the SRAMs' clock cells were at most 16.7 ps ahead of the target.
+The hold top-up added no buffer in either round, since ``repair_timing
+-hold`` reached its 5 ps margin. After round 1: setup +6.0 ps, hold -0.6 ps;
+after round 2: setup +6.0 ps, hold +4.1 ps, 0 router violations.
+
+Sign-off (``build/signoff/mvpp-final``): **SIGNOFF PASS**, 28 checks passed;
+not applicable: frozen, antenna, rebuilt, levels, faults and the record
+(written with ``--record``, not compared).
+
+- setup +6.0 ps at SS in func_on, func_off and scan_capture, +418.3 ps in
+  scan_shift; hold +4.1 ps at FF in every mode;
+- ``power_mw`` 167.77 mW, ``clock_power_mw`` 16.67 mW (targets below 171.4
+  and 19.4 mW; run 29: 174.85 and 23.65 mW);
+- static drop 2.20%; 84,442 placed cells.
+
+The worst setup path, ``u_median/g_weighted[0].g_other[1].weight[3]`` to
+``u_median/partial_s5[176]``, launches at 295.4 ps through a level-2 node
+that drives 17 loads (43.5 fF) and captures at 243.6 ps through one that
+drives 5 (9.5 fF), after the sign-off's 5% derate on the branches that the
+two registers do not share. Setup is thus 3.6 ps worse than the clean build
+of af1173b (+9.6 ps). The window lets leaves stand up to 12 ps apart by
+design; the level-2 loads are the H-tree's own.
+
+Clock cells of the final database (``make clock-cells``): 1,681 cells,
+378.2 um2 (571 ICGx5 clones, 6 ICGx8DC SRAM clones, 537 BUFx12, 23 BUFx24,
+544 BUFx4 pads), against 2,147 cells and 681.7 um2 in run 29.
+
+Own checks (``make signoff-own-checks``, run by ``make signoff``):
+
+- utilization 53.2% (plan 53%), zones 52.7, 54.4, 59.2 and 40.1%: pass;
+- SLVT 2.2% of cells: pass; region supply and clamps: pass;
+- scan shift of the final netlist, 8 chains of 13,303 flops: pass;
+- four-state reset check: pass;
+- clock tree: registers at 252.0 to 286.1 ps at SS, skew 34.1 ps and
+  insertion 286.1 ps, both within budget. **Failed**: two of the 14 SRAMs
+  are out of their bound (0 to 100 ps ahead of the registers' mean at both
+  corners): ``u_consistency/g_coarse[0]`` 9.2 ps ahead at SS and 8.2 ps
+  behind at FF, ``g_coarse[3]`` 8.4 ps ahead and 9.0 ps behind. Both are
+  clocked through clones of the region's gate (ICGx8DC), whose delay weighs
+  more at FF; g_coarse[1] and [4] were 1.3 to 2.0 ps ahead at FF.
+
+Cause of the SRAM miss: the balance window lets the leaves take fewer pads,
+so the registers' mean comes earlier (265.8 ps at SS against a target of
+296.9 ps), while an SRAM's clock cell hangs on an H-tree level-2 net and
+takes no leaf pad. The routed balance checked the SRAMs only against being
+too far ahead of the target. Run 30 is therefore not released.

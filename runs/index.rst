@@ -92,6 +92,11 @@ rtl-timing-5  rtl-timing  detailed place    224.5 x 224.1   -20.2       -0.06   
 29            main        GDS, sign-off     224.5 x 222.5   +15.0       0.0 (ECO)   -0.5       0           0          not read     clean checkout of 0c1a465;
                           FAIL (hold                        (ECO)                                                                  see record
                           -0.46 ps)
+30            main        GDS, sign-off     224.5 x 222.5   +6.0        0.0         +4.1       0           0          not read     clean checkout of 0257536: ICGx5
+                          PASS; own                                                                                                clones, BUFx12 taps, 12 ps window;
+                          clock check                                                                                              see clock_power.rst
+                          FAIL (2
+                          SRAMs)
 29a           main        global route,     224.5 x 222.5   +0.2        not read    not read   not         not run    not read     clean checkout of 24eb52e:
                           stopped                           (tree)                             converged                           clones, split taps, SLVT
                                                                                                                                    tree; see record
