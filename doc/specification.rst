@@ -660,7 +660,11 @@ clocked with its registers needs four or five hold buffers on each of about
 2,500 inputs. Each SRAM instead has a BUFx12 of its own beside its pin edge,
 fed from an H-tree level 2 node, which clocks it about one stage early. An
 SRAM behind the region's gate has a clone of that gate (ICGx8DC) in place of
-the buffer, fed in the same way. ``pm_clk`` drives its
+the buffer, fed in the same way. The SRAMs take none of the leaves' pads, so
+the routed balance moves an SRAM's clock cell one stage up, onto the input net
+of the level-2 node that fed it, when the cell stands less than 25 ps ahead
+of the registers' mean at SS. Without that step, two SRAMs behind the
+region's gate arrived up to 9 ps after the registers' mean at FF (run 30). ``pm_clk`` drives its
 eight registers through its own trunk buffer and one leaf.
 
 The tree is held to two budgets at SS, both taken from the period (841.8 ps

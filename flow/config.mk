@@ -109,6 +109,13 @@ export PRE_CTS_TCL             = $(FLOW_DIR)/cts.tcl
 # the leaves (3 for the builder's tree).
 export CLOCK_TREE_PLAN        ?= 1
 export CLOCK_MACRO_LEVELS     ?= 2
+# An SRAM behind the region's gate gets a clone of the gate (ICGx5), fed one
+# level higher: on run 30's routed database two such SRAMs arrived 8.2 and
+# 9.0 ps after the registers' mean at FF. Moving four of them up in the
+# routed balance instead (CLOCK_PLAN_MACRO_LEAD_PS, probe e1) made their
+# quadrant 18 ps later, after the leaves' pads had been set, and the spread
+# 50.2 ps; moved at the tree step, the balance sees their load.
+export CLOCK_MACRO_GATED_LEVELS ?= 3
 # Clock gates are cloned at the leaves (clock_plan.tcl, plan_gate_clones):
 # each leaf cluster of a gate's registers gets its own clone, fed by its
 # tile's tap, so that a gated register stands as deep as an ungated one. On

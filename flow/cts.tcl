@@ -22,6 +22,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set ::macro_clock_levels [expr {[info exists ::env(CLOCK_MACRO_LEVELS)] ? $::env(CLOCK_MACRO_LEVELS) : 3}]
+# An SRAM behind a cloned clock gate is clocked through a clone of the gate,
+# whose delay exceeds a buffer's, the more so at FF (run 30): its clone is
+# fed CLOCK_MACRO_GATED_LEVELS levels above the leaves.
+set ::macro_gated_levels [expr {[info exists ::env(CLOCK_MACRO_GATED_LEVELS)] ? $::env(CLOCK_MACRO_GATED_LEVELS) : $::macro_clock_levels}]
 
 # With CLOCK_TREE_PLAN = 1 the trees are built from the plan in
 # clock_plan.tcl instead of by the tree builder.
@@ -95,7 +99,7 @@ proc clock_tree_synthesis {args} {
     if {$::clock_tree_plan && [dict exists $::plan_cloned_gates $root]} {
       set gate [dict get $::plan_cloned_gates $root]
       set root [[lindex $gate 4] getName]
-      set master [[ord::get_db] findMaster $::plan_gate_cell]
+      set master [[ord::get_db] findMaster $::plan_clone_cell]
     }
     set nets [tree_nets $root]
     set leaves [lsearch -all -inline -exact -integer -index 2 $nets 1]
@@ -103,7 +107,7 @@ proc clock_tree_synthesis {args} {
       utl::error FLW 960 "No leaf of the $root tree for [$macro getName]."
     }
     set leaf_depth [lindex [nearest $leaves $x $y] 2]
-    set depth [expr {max(0, $leaf_depth - $::macro_clock_levels)}]
+    set depth [expr {max(0, $leaf_depth - ($gate == "" ? $::macro_clock_levels : $::macro_gated_levels))}]
     lassign [nearest [lsearch -all -inline -exact -integer -index 1 $nets $depth] $x $y] distance feed
 
     # buffer (or clone) just outside the macro's pin edge; the name stays

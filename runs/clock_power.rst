@@ -173,6 +173,7 @@ Own checks (``make signoff-own-checks``, run by ``make signoff``):
 - SLVT 2.2% of cells: pass; region supply and clamps: pass;
 - scan shift of the final netlist, 8 chains of 13,303 flops: pass;
 - four-state reset check: pass;
+- power-cycle proof of the final netlist: pass;
 - clock tree: registers at 252.0 to 286.1 ps at SS, skew 34.1 ps and
   insertion 286.1 ps, both within budget. **Failed**: two of the 14 SRAMs
   are out of their bound (0 to 100 ps ahead of the registers' mean at both
@@ -186,3 +187,6 @@ so the registers' mean comes earlier (265.8 ps at SS against a target of
 296.9 ps), while an SRAM's clock cell hangs on an H-tree level-2 net and
 takes no leaf pad. The routed balance checked the SRAMs only against being
 too far ahead of the target. Run 30 is therefore not released.
+
+``make signoff`` took 108.0 minutes in all and exited with an error on the
+clock check; each other own check still ran (``make -k``).
