@@ -659,12 +659,15 @@ straight from a register, and the SRAM views ask for 50 ps of hold, so an SRAM
 clocked with its registers needs four or five hold buffers on each of about
 2,500 inputs. Each SRAM instead has a BUFx12 of its own beside its pin edge,
 fed from an H-tree level 2 node, which clocks it about one stage early. An
-SRAM behind the region's gate has a clone of that gate (ICGx8DC) in place of
-the buffer, fed in the same way. The SRAMs take none of the leaves' pads, so
-the routed balance moves an SRAM's clock cell one stage up, onto the input net
-of the level-2 node that fed it, when the cell stands less than 25 ps ahead
-of the registers' mean at SS. Without that step, two SRAMs behind the
-region's gate arrived up to 9 ps after the registers' mean at FF (run 30). ``pm_clk`` drives its
+SRAM behind the region's gate has a clone of that gate (ICGx5) in place of
+the buffer, fed from an H-tree level 1 node, one stage higher, since the
+clone's delay exceeds a buffer's, the more so at FF: fed from level 2, two of
+them arrived up to 9 ps after the registers' mean at FF (run 30). The SRAMs
+take none of the leaves' pads, so as a last resort the routed balance moves
+an SRAM's clock cell one stage up when it stands less than 25 ps ahead of the
+registers' mean at SS; done there for four SRAMs, the move made their
+quadrant 18 ps later after the leaves' pads had been set (probe e1), which
+is why the tree step makes it. ``pm_clk`` drives its
 eight registers through its own trunk buffer and one leaf.
 
 The tree is held to two budgets at SS, both taken from the period (841.8 ps

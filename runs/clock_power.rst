@@ -190,3 +190,41 @@ too far ahead of the target. Run 30 is therefore not released.
 
 ``make signoff`` took 108.0 minutes in all and exited with an error on the
 clock check; each other own check still ran (``make -k``).
+
+Probe e1: SRAM clock cells moved up in the routed balance
+=========================================================
+
+The routed ECO stage alone (``make flow-do-5_3_fillcell``, 7 threads) on a
+copy of run 30's routed database, with commit a78c421: the routed balance
+(``plan_rebalance``) now moves an SRAM's clock cell onto the input net of the
+buffer that feeds it when the cell stands less than
+``CLOCK_PLAN_MACRO_LEAD_PS`` (25 ps) ahead of the registers' mean at SS, in
+late arrivals on the routed extraction. It moved six: g_coarse[0], [1], [3]
+and [4] (leads 6.0, 17.3, 5.1 and 16.7 ps) ahead of
+``clkplan_vclk_h2_2_3`` (33.8 ps) onto ``clkplan_vclk_h1_1_1_net``, and
+``u_ml_fwd`` ram0 and ram1 (22.4 and 21.8 ps) ahead of
+``clkplan_vclk_h2_2_1`` (35.9 ps). After two rounds: setup +6.0 ps, hold
++4.9 ps on the flow's extraction.
+
+The clock script on that extraction put every SRAM within its bound (47.7
+to 70.0 ps ahead of the mean at SS, 16.7 to 45.8 ps at FF), the latest
+register at 302.8 ps and the spread at 50.2 ps, against 50.5 ps. The
+latest register per level-1 subtree (late arrivals, a probe script, not
+committed) shows why: the north-east subtree, ``clkplan_vclk_h1_1_1``, came
+to 327.0 ps against 308.8 ps in run 30, while the other three stayed within
+0.4 ps. Four ICGx8DC clock pins (5.94 fF each) and their wires, up to 63 um
+long, now hung on its net, and the leaves' pads had already been set before
+the move. Not kept.
+
+Probe m1 moved the same cells at the tree step instead, where the balance
+sees their load: ``CLOCK_MACRO_GATED_LEVELS = 3`` feeds the six clones of
+the region's gate from the nearest level-1 net (``cts.tcl``), and those
+clones are ICGx5 like the leaf clones (clock pin 2.20 fF). On the placement
+of p16 to p23 the tree step put the leaves at 283.5 to 343.0 ps before the
+balance and 314.0 to 343.0 ps after it, with 528 pads. The routed balance's
+rule stays as the last resort.
+
+Run 31, a clean checkout of a78c421 (the routed balance's rule of probe e1),
+was started beside probe e1 and stopped in its global-route step once e1
+showed the spread at 50.2 ps. Its stages up to the detailed route were those
+of run 30, since a78c421 changed only the routed ECO.

@@ -92,6 +92,9 @@ rtl-timing-5  rtl-timing  detailed place    224.5 x 224.1   -20.2       -0.06   
 29            main        GDS, sign-off     224.5 x 222.5   +15.0       0.0 (ECO)   -0.5       0           0          not read     clean checkout of 0c1a465;
                           FAIL (hold                        (ECO)                                                                  see record
                           -0.46 ps)
+31            main        global route,     224.5 x 222.5   not read    not read    not read   not read    not run    not read     clean checkout of a78c421, stopped
+                          stopped                                                                                                  once probe e1 showed its ECO rule
+                                                                                                                                   widened the spread
 30            main        GDS, sign-off     224.5 x 222.5   +6.0        0.0         +4.1       0           0          not read     clean checkout of 0257536: ICGx5
                           PASS; own                                                                                                clones, BUFx12 taps, 12 ps window;
                           clock check                                                                                              see clock_power.rst
@@ -112,6 +115,11 @@ g1            g1          global route,     224.5 x 222.5   not read    not read
                           stopped                                                              converged                           29a's tree step
 g2            g2          global route      224.5 x 222.5   not read    not read    not read   0           not run    not read     g1 with the level-2 nets at
                           (probe)                                                                                                  the layers' own spacing
+e1            e1          routed ECO        224.5 x 222.5   +6.0        0.0 (ECO)   +4.9       0           0          not read     run 30's route, SRAM clock cells
+                          (probe)                           (ECO)                   (ECO)                                          moved up in the routed balance;
+                                                                                                                                   spread 50.2 ps
+m1            m1          clock tree        224.5 x 222.5   not read    not read    not read   not routed  not run    not read     p20 with the region's SRAM clones
+                          (probe)                                                                                                  fed from level 1
 p16           k0          clock tree        224.5 x 222.5   +0.2        not read    not read   not routed  not run    not read     run 29's tree step again on a new
                           (probe)                           (tree)                                                                 placement, see record
 p17           k5          clock tree        224.5 x 222.5   +0.1        not read    not read   not routed  not run    not read     p16 with ICGx5 clones
@@ -218,7 +226,8 @@ Records:
 - ``clock_power.rst``: probes p16 to p23, where the tree's clock power goes
   and the three changes that cut it (ICGx5 clones, BUFx12 taps, a 12 ps
   balance window); the routed ECO's hold top-up; run 30, the second clean
-  checkout of release 1.4.
+  checkout of release 1.4, and its SRAM clock miss; probes e1 and m1 and
+  run 32, which fix it.
 - ``eco_route.rst``: runs 14 to 17, the router's patches that the fill
   stage's extraction dropped, and the routed ECO's detailed routes.
 - ``rtl_timing.rst``: runs rtl-timing-1 to rtl-timing-5, the RTL changes that the placed
