@@ -98,6 +98,9 @@ if {[info exists ::env(CLOCK_LEAF_HPWL_UM)] && $::env(CLOCK_LEAF_HPWL_UM) ne ""}
 }
 
 set ::clock_split_moved {}
+if {![info exists ::clock_split_count]} {
+  set ::clock_split_count 1
+}
 set copies 0
 set recentred 0
 foreach net [dict keys $long_leaves] {
@@ -147,8 +150,16 @@ foreach net [dict keys $long_leaves] {
   lappend ::clock_split_moved [$buffer getName]
   foreach part [lrange $parts 1 end] {
     incr copies
-    set copy [odb::dbInst_create $block $master clock_split_$copies]
-    set leaf [odb::dbNet_create $block clock_split_net_$copies]
+    # The tree step's repair splits leaves too, so the routed ECO's copies
+    # take the next free number: run 32's ECO stopped on a name that the
+    # tree step had used (dbNet_create gave NULL).
+    while {[$block findInst clock_split_$::clock_split_count] != "NULL"
+           || [$block findNet clock_split_net_$::clock_split_count] != "NULL"} {
+      incr ::clock_split_count
+    }
+    set copy [odb::dbInst_create $block $master clock_split_$::clock_split_count]
+    set leaf [odb::dbNet_create $block clock_split_net_$::clock_split_count]
+    incr ::clock_split_count
     $leaf setSigType CLOCK
     $copy setLocation {*}[part_centre $part $master]
     $copy setPlacementStatus PLACED
