@@ -228,3 +228,39 @@ Run 31, a clean checkout of a78c421 (the routed balance's rule of probe e1),
 was started beside probe e1 and stopped in its global-route step once e1
 showed the spread at 50.2 ps. Its stages up to the detailed route were those
 of run 30, since a78c421 changed only the routed ECO.
+
+Run 32: clean checkout of 0ad195f
+=================================
+
+A clean clone of 0ad195f (the region's SRAM clones fed from level 1 at the
+tree step), an empty build folder, ``make signoff SIGNOFF_ARGS=--record``
+with the default thread counts, started at 02:25:55.
+
+==================  =======  ==================================================
+stage               minutes  figures
+==================  =======  ==================================================
+synthesis           2.6
+floorplan           1.1
+placement           5.8
+clock tree          3.2      528 pads, leaves 314.0 to 343.0 ps (estimate), as m1
+global route        14.8     no overflow; setup +25.0 ps, 1,956 hold buffers
+detailed route      14.1     0 violations
+routed ECO          2.0      stopped (see below)
+==================  =======  ==================================================
+
+The routed extraction read setup +3.2 ps and hold -2.4 ps. The ECO's first
+round then stopped in ``clock_split.tcl`` with ``invalid command name
+"NULL"``: the first leaf that the ECO split (one of four over 55 ps) asked
+for the net ``clock_split_net_1``, which the tree step's own split had
+already made, and ``dbNet_create`` returned NULL. Runs 29 and 30 split no
+leaf in the ECO, so the clash had not shown. Commit 3743ed0 gives each
+copy the next free number; the tree step's names do not change. A probe
+script (not committed) that ran the ECO's leaf split and routed balance once
+on run 32's routed database with the fix split the leaf
+(one leaf buffer added) and ran the routed balance: 91 pads added, none
+removed, and two SRAM clock cells moved one stage up (the least lead 25 ps).
+
+Run 32 was then continued from its routed database, in the same build
+folder, by ``make signoff SIGNOFF_ARGS=--record`` on a checkout of 3743ed0,
+which differs from 0ad195f only in ``clock_split.tcl`` and records. It is
+therefore not a clean-checkout build from start to end.

@@ -19,22 +19,22 @@ median, smoothing and egress logic in the bands between them.
 ## Status
 
 The signed-off release is still version 1.3 (tag `v1.3`): run 27, run 24's
-database (built by the flow of c5577b5) through the routing cleanup stage.
-Its whole sign-off run and its release run each gave SIGNOFF PASS with 29
-checks, and its one open item is the clock tree's insertion budget (384.2 ps
-against 336.7 ps at SS). The flow on main now clones each clock gate at its
-leaves, splits the taps by load and takes every clock cell at SLVT
-(`flow/clock_plan.tcl`, `runs/clock_gate_leaves.rst`). Run 29 built that flow (0c1a465) from a clean checkout with `make signoff
-SIGNOFF_ARGS=--record` to GDS in 3 hours 38 minutes, with 0 router
-violations after the routing cleanup stage. On the final database with the
-sign-off run's parasitics the clock script read its registers at 268.4 to
-303.0 ps, within both clock budgets (skew 34.6 ps, insertion 303.0 ps
-against 336.7 ps; run 27: 347.9 to 384.2 ps). Its
-sign-off run failed on one hold endpoint at FF, by 0.46 ps (`in_data[11]` to
-`u_ingress/beat_data[11]`), and on one DRC marker (V1.S.2), and its clock
-power rose to 23.65 mW (run 27: 20.09 mW), so run 29 is not signed off and version 1.4 is
-not released (`runs/clock_gate_leaves.rst`). The figures below are run 27's. The
-history of runs and releases is in `runs/index.rst`.
+database (built by the flow of c5577b5) through the routing cleanup stage,
+SIGNOFF PASS in its whole sign-off run and its release run, with one open
+item, the clock tree's insertion budget (384.2 ps against 336.7 ps at SS).
+The figures below are run 27's. Version 1.4 is not released yet. The flow
+on main clones the clock gates at the leaves (ICGx5), splits the taps by
+load (BUFx12), takes the clock cells at SLVT and balances to within 12 ps
+of the latest leaf (`runs/clock_gate_leaves.rst`, `runs/clock_power.rst`).
+Run 30, a clean checkout of 0257536 built by `make signoff
+SIGNOFF_ARGS=--record` in 108 minutes, gave SIGNOFF PASS (setup +6.0 ps,
+hold +4.1 ps, power 167.77 mW, clock power 16.67 mW, insertion 286.1 ps,
+skew 34.1 ps), but its own clock check found two SRAMs behind the
+registers' mean at FF. The flow now feeds those SRAMs' clock gate clones
+one H-tree level higher; its clean-checkout build, run 32, stopped in the
+routed ECO on a net-name clash that 3743ed0 fixes, and was continued from
+its routed database (`runs/clock_power.rst`). The history of runs and
+releases is in `runs/index.rst`.
 
 ## Targets and results
 
@@ -88,14 +88,19 @@ Open:
 
 - the clock tree's insertion budget (384.2 ps against 336.7 ps at SS, runs
   24 and 27), after seven attempts, met by the eighth on run 29's final
-  database (303.0 ps), which is not signed off; `signoff/pending` holds it as the
-  project's own item with its figure, cause and next step. `make own-checks`
-  fails on it, and on nothing else in run 27.
-- run 29, the clean-checkout build of the flow on main: its sign-off run
-  misses hold at FF by 0.46 ps at one input-port endpoint in all four modes
-  and has one DRC marker (V1.S.2); its clock power (23.65 mW) is above run
-  27's;
-  no release run or hand-off views on it; version 1.4 is not released.
+  database (303.0 ps) and on run 30's, which is signed off (286.1 ps), but
+  whose own clock check fails on two SRAMs; `signoff/pending` holds it as the
+  project's own item with its figures, cause and next step until the 1.4
+  release build meets it. `make own-checks` fails on it, and on nothing
+  else in run 27.
+- release 1.4: a clean-checkout `make signoff` of the flow on main with
+  SIGNOFF PASS and every own check passing, its release run, the hand-off
+  views and the tag. Run 30 met the clock budgets and the power targets but
+  failed the SRAMs' clock bound at FF; run 32, with the fix, is not a clean
+  build from start to end (`runs/clock_power.rst`).
+- the flow has no step that finds or repairs a V1 corner-to-corner spacing
+  marker (V1.S.2), which the router's rules do not hold; run 29's sign-off
+  run had one, runs 27 and 30 none.
 
 ## Hand-off
 
