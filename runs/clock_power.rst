@@ -264,3 +264,21 @@ Run 32 was then continued from its routed database, in the same build
 folder, by ``make signoff SIGNOFF_ARGS=--record`` on a checkout of 3743ed0,
 which differs from 0ad195f only in ``clock_split.tcl`` and records. It is
 therefore not a clean-checkout build from start to end.
+
+Continued (3743ed0, same build folder): the routed ECO read the leaves at
+271.2 to 310.6 ps on the routed extraction, target 303.0 ps less the 12 ps
+window, and added 92 pads. The six SRAM clones of the region's gate, fed
+from level 1 since the tree step, needed no move; ``u_ml_fwd`` ram0 and ram1
+(22.6 and 24.2 ps ahead of the registers' mean) moved one stage up. One
+leaf was split. The hold top-up added nothing (``repair_timing -hold``
+reached 5.1 ps). The ECO route met DRT-1231 once and routed again. After
+round 1: setup +10.8 ps, hold +1.3 ps, so no second round ran; 221 router
+violations were left to the routing cleanup stage, which was still routing
+when the session ended at 04:33, 27 minutes after the ECO began. Run 32 has
+no final database, sign-off run or own checks.
+
+The hold figure after the ECO (+1.3 ps) is under the ECO's 5 ps margin: the
+loop of rounds stops once hold is non-negative, and a round's reroute moves
+hold by a few picoseconds (run 30: from +5.0 to -0.6 ps in round 1, probe
+e1 from +5.0 to -7.8 ps). This is an open weakness of the ECO stage, not
+yet changed.

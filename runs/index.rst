@@ -92,6 +92,9 @@ rtl-timing-5  rtl-timing  detailed place    224.5 x 224.1   -20.2       -0.06   
 29            main        GDS, sign-off     224.5 x 222.5   +15.0       0.0 (ECO)   -0.5       0           0          not read     clean checkout of 0c1a465;
                           FAIL (hold                        (ECO)                                                                  see record
                           -0.46 ps)
+32            main        routing           224.5 x 222.5   +10.8       0.0 (ECO)   +1.3       0           221 (ECO)  not read     clean checkout of 0ad195f to
+                          cleanup,                          (ECO)                   (ECO)                                          detailed route; ECO on 3743ed0;
+                          stopped                                                                                                  see clock_power.rst
 31            main        global route,     224.5 x 222.5   not read    not read    not read   not read    not run    not read     clean checkout of a78c421, stopped
                           stopped                                                                                                  once probe e1 showed its ECO rule
                                                                                                                                    widened the spread

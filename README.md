@@ -32,8 +32,10 @@ hold +4.1 ps, power 167.77 mW, clock power 16.67 mW, insertion 286.1 ps,
 skew 34.1 ps), but its own clock check found two SRAMs behind the
 registers' mean at FF. The flow now feeds those SRAMs' clock gate clones
 one H-tree level higher; its clean-checkout build, run 32, stopped in the
-routed ECO on a net-name clash that 3743ed0 fixes, and was continued from
-its routed database (`runs/clock_power.rst`). The history of runs and
+routed ECO on a net-name clash that 3743ed0 fixes; continued from its
+routed database, it reached the routing cleanup stage with setup +10.8 ps
+and hold +1.3 ps on the flow's extraction, and has no sign-off run
+(`runs/clock_power.rst`). The history of runs and
 releases is in `runs/index.rst`.
 
 ## Targets and results
