@@ -311,14 +311,23 @@ proc eco_round {round} {
   eco_figures "after ECO round $round"
 }
 
-# A round that leaves setup, hold or slew open is followed by another, up to
-# ECO_ROUNDS.
+# A round that leaves setup or slew open, or hold under its margin
+# (ECO_HOLD_MARGIN_PS, which stands for the difference between this
+# extraction and the sign-off run's), is followed by another, up to
+# ECO_ROUNDS. Run 32 read hold +1.3 ps after its first round, under the
+# margin, where a test of hold >= 0 alone stopped.
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   eco_round $round
   set ::eco_last_round $round
-  if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 \
+  if {[sta::worst_slack_cmd max] >= 0 \
+        && [sta::worst_slack_cmd min] >= $::env(ECO_HOLD_MARGIN_PS) * 1e-12 \
         && [sta::max_slew_violation_count] == 0} {
     break
+  }
+  if {$round < $::env(ECO_ROUNDS)} {
+    utl::info FLW 904 [format "ECO round %d left setup %.1f ps, hold %.1f ps (margin %s ps) and %d slew violations: one more round" \
+      $round [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
+      $::env(ECO_HOLD_MARGIN_PS) [sta::max_slew_violation_count]]
   }
 }
 
