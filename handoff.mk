@@ -93,7 +93,7 @@ $(HANDOFF_WORK)/constraints.done: $(wildcard constraints/*.sdc)
 # run-time copies of the sequential libraries without the clock gates' when condition
 $(HANDOFF_WORK)/liberty.done:
 	mkdir -p $(HANDOFF_WORK)/liberty
-	for corner in $(HANDOFF_CORNERS); do for vt in RVT LVT; do \
+	for corner in $(HANDOFF_CORNERS); do for vt in RVT LVT SLVT; do \
 	  sed '/when : "(ENA) + (!ENA \* SE)";/d' $(HANDOFF_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$${vt}_$${corner}_nldm_220123.lib \
 	    > $(HANDOFF_WORK)/liberty/asap7sc7p5t_SEQ_$${vt}_$${corner}_nldm_220123.lib; \
 	done; done

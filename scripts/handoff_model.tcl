@@ -18,7 +18,8 @@ foreach file [list $::env(HANDOFF_DB) $::env(HANDOFF_SPEF) $::env(MVPP_ROOT)/con
 
 # libraries of the corner, as the flow reads them
 set platform $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {RVT LVT} {
+# The clock tree's cells are SLVT.
+foreach vt {RVT LVT SLVT} {
   read_liberty $platform/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
   read_liberty $platform/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
   read_liberty $platform/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
@@ -32,6 +33,32 @@ read_liberty $platform/fakeram7_256x256.lib
 read_liberty $platform/fakeram_256x64.lib
 
 read_db $::env(HANDOFF_DB)
+
+# Every cell with signal pins needs a Liberty view: a cell without one would
+# be left out of the timing graph, and the model would lose its arcs without
+# an error.
+set missing {}
+set seen [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set master_name [$master getName]
+  if {[dict exists $seen $master_name]} {
+    continue
+  }
+  dict set seen $master_name 1
+  set signal 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      set signal 1
+    }
+  }
+  if {$signal && [get_lib_cells -quiet */$master_name] eq ""} {
+    lappend missing $master_name
+  }
+}
+if {[llength $missing]} {
+  utl::error FLW 905 "[llength $missing] cell types of the database have no Liberty view at $corner: [lrange [lsort $missing] 0 9]"
+}
 
 # parasitics
 # The sign-off extraction divides names with '|', so the slashes of flat names
