@@ -61,6 +61,8 @@ export MACRO_ROWS_HALO_X    = 2.0
 export MACRO_ROWS_HALO_Y    = 2.0
 export TAPCELL_TCL          = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
+# the floorplan's own setup repair runs before any dont-use cell is marked
+export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/dont_use.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
 export POST_PDN_TCL         = $(FLOW_DIR)/grid_post.tcl
 

@@ -1,3 +1,7 @@
+# dont-use cells first: cts.tcl of the flow marks them only after this hook,
+# once the resizer has listed each cell's Vt twins
+source $::env(FLOW_DIR)/dont_use.tcl
+
 # clock wire estimate
 # The platform estimates every clock wire at 51 ohm/um. The tree is routed
 # mostly on M5 (19 ohm/um), so it is sized for that layer.

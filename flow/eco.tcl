@@ -4,6 +4,7 @@
 # capacitance are repaired on extracted parasitics, the new and resized cells
 # are legalized with every other cell locked, and the nets they touch are
 # routed again.
+source $::env(FLOW_DIR)/dont_use.tcl
 source $::env(FLOW_DIR)/region_legalize.tcl
 
 # The routing cleanup stage (route_clean.tcl) reads this step's last DRC
@@ -13,7 +14,6 @@ file delete {*}[glob -nocomplain $::env(REPORTS_DIR)/5_3_eco_drc_*.rpt]
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/flow.sdc
 set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
 
 proc eco_figures {label} {
   set setup [sta::worst_slack_cmd max]

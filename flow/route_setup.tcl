@@ -1,3 +1,7 @@
+# dont-use cells first: global_route.tcl of the flow marks them only after
+# this hook
+source $::env(FLOW_DIR)/dont_use.tcl
+
 # global routing resources and the clock nets' layers (route_layers.tcl)
 source $::env(FLOW_DIR)/route_layers.tcl
 

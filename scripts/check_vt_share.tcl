@@ -65,5 +65,65 @@ if {$slvt_share > $slvt_limit} {
   puts [format "PASS SLVT is %.1f%% of cells, within %.0f%%" $slvt_share $slvt_limit]
 }
 
+# SLVT outside the clock network
+# The flow takes SLVT for the clock tree alone and keeps it out of synthesis
+# and repair (DONT_USE_CELLS), so every SLVT cell must stand on a clock
+# port's network: traced from the nets of the clock ports through buffers,
+# inverters and the clock pins of clock gates, and ending at the clock pins of
+# registers and memories.
+set clock_ports {vclk pm_clk}
+set clock_insts [dict create]
+set frontier {}
+foreach port $clock_ports {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    puts "FAIL clock port $port not found or unconnected"
+    incr failures
+    continue
+  }
+  lappend frontier [$bterm getNet]
+}
+set seen_nets [dict create]
+while {[llength $frontier] > 0} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  if {[dict exists $seen_nets [$net getName]]} { continue }
+  dict set seen_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} { continue }
+    set inst [$iterm getInst]
+    set cell [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    # a clock gate passes the clock from CLK, a buffer or inverter from A
+    if {([regexp {^ICG} $cell] && $pin eq "CLK") || ([regexp {^(BUF|INV|HB)} $cell] && $pin eq "A")} {
+      dict set clock_insts [$inst getName] 1
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend frontier [$out getNet] }
+      }
+    }
+  }
+}
+set data_slvt {}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match *_ASAP7_75t_SL $name] && ![dict exists $clock_insts [$inst getName]]} {
+    lappend data_slvt $name
+  }
+}
+puts "clock network: [dict size $clock_insts] buffers, inverters and gates on [dict size $seen_nets] nets"
+if {[dict size $clock_insts] == 0} {
+  puts "FAIL no clock buffer or gate traced from the clock ports"
+  incr failures
+}
+if {[llength $data_slvt] > 0} {
+  set types {}
+  foreach type [lsort -unique $data_slvt] {
+    lappend types "$type [llength [lsearch -all -exact $data_slvt $type]]"
+  }
+  puts "FAIL [llength $data_slvt] SLVT cells outside the clock network: [join $types {, }]"
+  incr failures
+} else {
+  puts "PASS no SLVT cell outside the clock network"
+}
 puts [expr {$failures == 0 ? "threshold-voltage check passed" : "threshold-voltage check failed"}]
 exit [expr {$failures == 0 ? 0 : 1}]
