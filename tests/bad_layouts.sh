@@ -67,6 +67,10 @@ passes vt_share "CHECK_DB=$database odb scripts/check_vt_share.tcl"
 fails slvt_swap "FAIL SLVT is" \
   "IN_DB=$database OUT_DB=$out/slvt_swap.odb odb tests/cases/slvt_swap.tcl \
      && CHECK_DB=$out/slvt_swap.odb odb scripts/check_vt_share.tcl"
+# one data-path gate on SLVT, far below the share's limit
+fails data_slvt "SLVT cells outside the clock network" \
+  "IN_DB=$database OUT_DB=$out/data_slvt.odb odb tests/cases/data_slvt.tcl \
+     && CHECK_DB=$out/data_slvt.odb odb scripts/check_vt_share.tcl"
 
 # The routed tree misses the skew and insertion budgets (specification,
 # Clock tree), which own-checks reports. Here the script's structure checks
