@@ -13,8 +13,9 @@ set dbu [$block getDbUnitsPerMicron]
 puts "database $database"
 
 # cells by flavor
-# Fill, decap and taps are RVT cells without logic, so they are left out
-# rather than let them dilute the share.
+# Fill, decap and taps are cells without logic, so they are left out rather
+# than let them dilute the share. The fill step takes them in every flavour,
+# SLVT too.
 set flavors {L LVT R RVT SL SLVT}
 set counts [dict create L 0 R 0 SL 0]
 set areas [dict create L 0.0 R 0.0 SL 0.0]
@@ -106,6 +107,9 @@ while {[llength $frontier] > 0} {
 set data_slvt {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
+  if {[regexp {^(FILLER|DECAP|TAPCELL)} $name]} {
+    continue
+  }
   if {[string match *_ASAP7_75t_SL $name] && ![dict exists $clock_insts [$inst getName]]} {
     lappend data_slvt $name
   }
