@@ -2,7 +2,7 @@
 Clock power: clone size, tap size, pad window
 ==============================================
 
-Probes p16 to p23 and run 30. Run 29, the first clean build with the gate
+Probes p16 to p23 and runs 30 to 33. Run 29, the first clean build with the gate
 clones, split taps and SLVT clock cells, met the insertion budget on its
 sign-off parasitics (303.0 ps against 336.7 ps), but its sign-off run read
 ``clock_power_mw`` 23.65 mW against a target below 19.4 mW and ``power_mw``
@@ -280,5 +280,97 @@ no final database, sign-off run or own checks.
 The hold figure after the ECO (+1.3 ps) is under the ECO's 5 ps margin: the
 loop of rounds stops once hold is non-negative, and a round's reroute moves
 hold by a few picoseconds (run 30: from +5.0 to -0.6 ps in round 1, probe
-e1 from +5.0 to -7.8 ps). This is an open weakness of the ECO stage, not
-yet changed.
+e1 from +5.0 to -7.8 ps). Commit 1cd3bb5 changed the loop: a round that
+leaves hold under the margin is followed by another, up to
+``ECO_ROUNDS`` (2). Run 33 is its first build.
+
+Run 33: clean checkout of 1cd3bb5, release 1.4
+==============================================
+
+A clean clone of 1cd3bb5 (run 32's flow with the name fix of 3743ed0 and
+the ECO's hold-margin loop), an empty build folder, ``make signoff
+SIGNOFF_ARGS=--record`` with the default thread counts (8 threads up to
+global placement and the tree step, the route and finish stages on 14),
+started at 04:48:01 and ended at 06:58:18 with exit status 0: 130.3
+minutes in all, GDS after 101.3. Stage times are the result files' times.
+
+==================  =======  ====================================================
+stage               minutes  figures
+==================  =======  ====================================================
+synthesis           3.2      75,567 cells
+floorplan           1.3
+placement           6.4
+clock tree          3.3      528 pads, leaves 314.0 to 343.0 ps (estimate), as
+                             runs 32 and m1
+global route        17.0     no overflow; 1,956 hold buffers
+detailed route      15.3     0 violations
+routed ECO          42.1     two rounds and the stage's own cleanup route
+routing cleanup     8.8      221 violations to 0 in one pass
+finish              3.9      GDS
+sign-off            20.8     ``signoff run`` at 8 threads
+own checks          8.2      ``make signoff-own-checks``
+==================  =======  ====================================================
+
+Up to the detailed route the stages repeat run 32 (routed extraction: setup
++3.2 ps, hold -2.4 ps). Routed ECO, on the flow's extraction:
+
+- round 1, as run 32's continuation: one leaf split, 92 pads added by the
+  routed balance (leaves at 271.2 to 310.6 ps, target 303.0 ps, window
+  12 ps), ``u_ml_fwd`` ram0 and ram1 moved one stage up (22.6 and 24.2 ps
+  ahead of the registers' mean), 170 hold buffers, hold top-up none; after
+  the route: setup +10.8 ps, hold +1.3 ps;
+- round 2, which the new loop ran because +1.3 ps is under the 5 ps
+  margin: 28 hold buffers, 215 nets routed again; setup +10.9 ps, hold
+  +4.8 ps, 221 router violations, which the stage's own cleanup route left
+  at 221 and the routing cleanup stage took to 0.
+
+Hold ended at +4.8 ps on the flow's extraction, still under the margin
+after the last round; the sign-off run read +4.0 ps.
+
+Sign-off (``build/signoff/mvpp-final``): **SIGNOFF PASS**, 28 checks passed;
+not applicable: frozen, antenna, rebuilt, levels, faults and the record
+(written with ``--record``, not compared).
+
+- setup +10.9 ps at SS in func_on, func_off and scan_capture, +407.3 ps in
+  scan_shift; hold +4.0 ps at FF in every mode (clean build of af1173b:
+  +9.6 and +3.3 ps);
+- ``power_mw`` 167.77 mW, ``clock_power_mw`` 16.90 mW (targets below 171.4
+  and 19.4 mW);
+- static drop: VSS 2.19%, VDD 1.62%, VDD_SW 1.61% (at most 2.4%);
+- 82,592 placed cells, 0 router violations, DRC and LVS pass.
+
+The worst setup path is run 30's, ``u_median/g_weighted[0].g_other[1].weight[3]``
+to ``u_median/partial_s5[176]``: launch at 295.4 ps through the level-2
+node with 17 loads and a pad that the routed balance added, capture at
+246.3 ps (``runs/run33_worst_paths.txt``). The worst hold path is
+``u_egress/g_delay[2].lane[24]`` to ``u_egress/g_delay[3].lane[24]`` at FF.
+
+Clock cells of the final database (``make clock-cells``): 1,758 cells,
+384.0 um2 (578 ICGx5 gates and clones, six of them the region's SRAM
+clones, 537 BUFx12, 23 BUFx24, 620 BUFx4 pads), against
+1,681 cells and 378.2 um2 in run 30 and 2,147 cells and 681.7 um2 in run 29.
+
+Own checks (``make signoff-own-checks``, run by ``make signoff``), all pass:
+
+- utilization 52.6% (plan 53%), zones 52.8, 53.9, 59.2 and 36.3%;
+- SLVT 2.4% of cells (1,948 of 82,592); region supply and clamps;
+- scan shift of the final netlist, 8 chains of 13,303 flops;
+- four-state reset check;
+- power-cycle proof of the final netlist (12,044 cycles, 3,227 with
+  VDD_SW off, 0 mismatches);
+- clock tree: registers at 256.7 to 289.3 ps at SS, skew 32.6 ps and
+  insertion 289.3 ps (budgets 50.5 and 336.7 ps); every SRAM within its
+  bound, 24.4 to 72.1 ps ahead of the registers' mean at SS and 13.1 to
+  48.2 ps at FF (``u_consistency/g_coarse[0]`` and ``[3]``, which failed in
+  run 30, 52.2 and 51.9 ps ahead at SS).
+
+Release run on run 33's database (``signoff run signoff/mvpp.toml --release
+-j 13`` on cores 0 to 12, 15 minutes): SIGNOFF PASS, 29 checks passed, the
+record among them (18 of 18 figures equal). ``make handoff`` on the same
+database first failed its port check (106 ports without arcs, since the
+models did not read the SLVT libraries of the clock cells); 46ee19a made
+the models read them and stop when a cell type has no Liberty view, and the
+second ``make handoff`` passed. The machine was then replaced, and with it
+went run 33's database before the hand-off figures and the damaged-input
+run were read. Run 34 built it again and run 35 replaced it
+(``dont_use.rst``).

@@ -92,6 +92,20 @@ rtl-timing-5  rtl-timing  detailed place    224.5 x 224.1   -20.2       -0.06   
 29            main        GDS, sign-off     224.5 x 222.5   +15.0       0.0 (ECO)   -0.5       0           0          not read     clean checkout of 0c1a465;
                           FAIL (hold                        (ECO)                                                                  see record
                           -0.46 ps)
+35            main        GDS, sign-off     224.5 x 222.5   +10.2       0.0         +5.0       0           0          12,096       clean checkout of 9e0120b: dont-use
+                          PASS, own checks                                                                                         cells first in every resizing step;
+                          PASS (Vt check                                                                                           release v1.4; see dont_use.rst
+                          at 2f4a75a),
+                          release PASS
+34            main        GDS, sign-off     224.5 x 222.5   +10.9       0.0         +4.0       0           0          12,110       clean checkout of 46ee19a, run 33
+                          PASS, own checks                                                                                         repeated figure for figure; see
+                          PASS                                                                                                     dont_use.rst
+v1            v1          clock tree        224.5 x 222.5   not read    not read    not read   not routed  not run    not read     run 34's placement inputs with the
+                          (probe)                                                                                                  dont-use fix: 0 data-path SLVT
+33            main        GDS, sign-off     224.5 x 222.5   +10.9       0.0         +4.0       0           0          12,110       clean checkout of 1cd3bb5; release
+                          PASS, own checks                                                                                         PASS; database lost with its
+                                                                                                                                   machine; see clock_power.rst
+                          PASS, release
 32            main        routing           224.5 x 222.5   +10.8       0.0 (ECO)   +1.3       0           221 (ECO)  not read     clean checkout of 0ad195f to
                           cleanup,                          (ECO)                   (ECO)                                          detailed route; ECO on 3743ed0;
                           stopped                                                                                                  see clock_power.rst
@@ -230,7 +244,13 @@ Records:
   and the three changes that cut it (ICGx5 clones, BUFx12 taps, a 12 ps
   balance window); the routed ECO's hold top-up; run 30, the second clean
   checkout of release 1.4, and its SRAM clock miss; probes e1 and m1 and
-  run 32, which fix it.
+  run 32, which fix it; run 33, a release 1.4 build, with its stage times,
+  sign-off, own checks, release run and worst paths
+  (``run33_worst_paths.txt``).
+- ``dont_use.rst``: run 34, run 33 repeated; probe v1, where the data-path
+  SLVT cells came from and the fix; run 35, the release 1.4 build, with its
+  stage times, sign-off, own checks, release run and worst paths
+  (``run35_worst_paths.txt``).
 - ``eco_route.rst``: runs 14 to 17, the router's patches that the fill
   stage's extraction dropped, and the routed ECO's detailed routes.
 - ``rtl_timing.rst``: runs rtl-timing-1 to rtl-timing-5, the RTL changes that the placed
@@ -253,8 +273,29 @@ with the RTL of 48f0a44 and f94add0.
 Releases
 ========
 
-- Version 1.4: not released. Run 29 (``clock_gate_leaves.rst``) failed its
-  sign-off run; run 30 (``clock_power.rst``) is its next build.
+- Version 1.4 (tag ``v1.4``): run 35, a clean checkout of 9e0120b built
+  by ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder in
+  149 minutes, ``dont_use.rst``. Its whole sign-off run (28 checks, the
+  record written) and its release run (29 checks, the record compared) each
+  gave SIGNOFF PASS. Every own check passed on its database with the Vt
+  check as corrected in 2f4a75a; as that ``make signoff`` ran it, the check
+  failed on SLVT fill and decap cells. The clock tree met its insertion
+  budget (288.6 ps against 336.7 ps at SS) and its skew budget (33.2 ps),
+  and every SRAM its clock bound; ``power_mw`` 167.59 mW and
+  ``clock_power_mw`` 16.76 mW (version 1.3's clean build: 171.4 and 19.4
+  mW); every SLVT cell on the clock network. The way there: the eighth
+  attempt at the insertion budget, clock gates cloned at the leaves, taps
+  split by load and SLVT clock cells (probes p12 to p15, run 29a, and run
+  29, whose sign-off run failed one hold endpoint by 0.46 ps,
+  ``clock_gate_leaves.rst``); ICGx5 clones, BUFx12 taps and a 12 ps balance
+  window for clock power (probes p16 to p23); run 30, signed off but two
+  SRAMs behind the registers' mean at FF; the region's SRAM clones fed from
+  H-tree level 1 (probes e1 and m1); run 31, stopped; run 32, which stopped
+  in its routed ECO on a net-name clash (fixed by 3743ed0); the ECO's second
+  round while hold is under its margin (1cd3bb5); run 33, signed off and
+  released on its own database, which was lost with its machine; run 34,
+  which repeated it, and probe v1, which traced about 190 data-path SLVT
+  cells to the dont-use marking (9e0120b).
 - Version 1.3 (tag ``v1.3``): run 27, run 24's routed database (built by the
   flow of c5577b5) through the routing cleanup stage, ``route_clean.rst``.
   Its whole sign-off run and its release run (13 cores, 29 minutes) each gave
