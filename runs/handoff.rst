@@ -204,3 +204,41 @@ UPF check on a clamp that does not exist (and on the crossing it left
 unclamped), the LEF check on ``in_valid`` moved by 1 um, and the port check
 on an ingress arc 600 ps longer (-312.5 ps at ``in_valid``). The func_off
 SDC was not read on ``mvpp.v`` again.
+
+Run 33
+======
+
+The first ``make handoff`` on run 33's final database failed: the port
+check found 106 budgeted ports without an arc in the models. The models
+read the RVT and LVT libraries only, and every clock cell of release 1.4 is
+SLVT, so the models had no clock path to the registers. Commit 46ee19a
+reads the SLVT libraries in the models and in ``handoff.mk``, and
+``scripts/handoff_model.tcl`` now stops with FLW 905 when a cell type of
+the database with signal pins has no Liberty view; with the old library
+list it stopped there, naming 14 cell types with no view at SS. The second
+``make handoff`` passed every check. Run 33's database was lost with its
+machine before the hand-off figures and ``make handoff-bad-inputs`` were
+read, so the notes take their figures from run 35.
+
+Run 35
+======
+
+``make handoff HANDOFF_CPUS=0-13 HANDOFF_JOBS=8`` rebuilt every view from
+run 35's final database (release 1.4) with the extraction of its sign-off
+run in 2 minutes, and every check passed: LEF 228.852 x 226.800 um, 110
+signal pins equal to the database, 11, 2 and 12 bump ports; UPF 5,713 and
+10,953 instances on ``VDD_SW``, all in the fence, three clamps, no
+unclamped crossing; the ports of all eight models, worst setup slack 66.7 ps
+(``out_data[8]``, SS) and worst hold slack 13.1 ps (``scan_in[7]``, FF, on
+the pm_clk chain; ``pm_rst_n`` 14.7 ps); 0 SPEF nets not found; ``mvpp.v``
+equal to ``6_final.v``. The models' clock-tree paths for a rising vclk edge
+are 186.1 to 279.4 ps at SS (registers' mean 253.1 ps) and 133.1 to 201.5
+ps at FF (182.2 ps); for pm_clk 38.3 to 39.1 ps (38.7 ps) and 26.2 to 26.7
+ps (26.4 ps). Against run 27 the vclk insertion in the models is about 96
+ps shorter at SS. The pin and bump tables of the integration notes,
+generated again from these views, are unchanged. ``make
+handoff-bad-inputs`` then ran each check on its damaged copy, and each
+failed: the UPF check on a clamp that does not exist (and the crossing it
+left unclamped), the LEF check on ``in_valid`` moved by 1 um, and the port
+check on an ingress arc 600 ps longer (-334.4 ps at ``in_valid``). The
+func_off SDC was not read on ``mvpp.v`` again.

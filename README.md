@@ -74,7 +74,8 @@ routing cleanup stage; scan shift of the final netlist, region supply, SLVT
 and zone checks, the clock tree's skew and insertion budgets and the SRAMs'
 clock bound, the four-state reset check and the power-cycle proof on run
 35's final database; SLVT kept to the clock network, held by the Vt check;
-the release run of run 35 (tag `v1.4`).
+the release run of run 35 (tag `v1.4`); the hand-off views of run 35,
+each checked, and each check seen to fail on its damaged copy.
 
 Open, as weaknesses rather than failed checks:
 
@@ -103,8 +104,8 @@ func_on, func_off, scan_shift and scan_capture at SS and FF, the final
 netlist with and without supply pins, SPEF at both corners, the SDC of each
 mode and the UPF (`flow/mvpp.upf`). Each model is written in an OpenROAD
 session of its own, one mode at one corner. `doc/integration.rst` describes
-the block for chip integration with run 27's figures, and `runs/handoff.rst`
-records the views' checks on runs 21, 22, 24 and 27.
+the block for chip integration with run 35's figures, and `runs/handoff.rst`
+records the views' checks on runs 21, 22, 24, 27, 33 and 35.
 
 ## Tools
 
