@@ -166,5 +166,10 @@ In the run of ``make signoff`` itself, every own check but the Vt check
 passed with the same figures. No flow stage reads the Vt check, so the database is the
 one that a clean checkout of 2f4a75a builds, but that build was not run.
 
+``make own-checks-bad-layouts`` at 2f4a75a on run 35's final database (9.6
+minutes on cores 0 to 6): the unchanged database passed each layout check,
+and each generated bad database was rejected, ``data_slvt`` (one data-path
+gate on SLVT) among them.
+
 The fill step's SLVT decap cells add leakage that the sign-off's power
 figure includes; the fill cell list was not changed, and that is left open.

@@ -130,9 +130,9 @@ the flow through placement and fails on an unconstrained endpoint, a constraint
 that matches nothing, an illegal placement or macro, or a supply pin off its
 grid, and holds the placed design to the floorplan and scan targets.
 
-On this machine (15 cores) CI took 11 minutes from a clean clone of d1d2ad4
-with an empty HOME, with `FLOW_CPUS=0-7 TEST_CPUS=0-7` beside run 35's
-sign-off run.
+On this machine (15 cores) CI took 13 minutes from a clean clone of 81d3d4d
+(tag `v1.4`) with an empty HOME, with `FLOW_CPUS=8-14 TEST_CPUS=8-14`
+beside `make own-checks-bad-layouts` on run 35's database.
 
 | target | what it runs | results |
 |---|---|---|
