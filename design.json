@@ -72,7 +72,8 @@
       "+test=resets +seed=8",
       "+test=resets_isolated +seed=9",
       "+test=resets_off +seed=11",
-      "+test=protocol +seed=10"
+      "+test=protocol +seed=10",
+      "+test=reset_pulses +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

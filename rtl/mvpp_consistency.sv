@@ -146,11 +146,18 @@ module mvpp_consistency
   // output block and coarse row
   // The slot's range tests are made a cycle ahead from the tag entering the
   // smoothing's last stage, on the free-running clock so that they follow every cycle.
+  // They are reset with the region, so that a reset of any width, one cycle included,
+  // leaves no slot behind it.
   assign next_row_length = banks[smo_slot_tag.bank].row_length;
 
   always_ff @(posedge clk) begin
-    output_slot <= smo_slot_tag.valid && smo_slot_tag.x >= 11'd2 && smo_slot_tag.x <= next_row_length + 11'd1 && smo_slot_tag.y >= 11'd2;
-    row_end <= smo_slot_tag.x == next_row_length + 11'd1;
+    if (region_reset) begin
+      output_slot <= 1'b0;
+      row_end <= 1'b0;
+    end else begin
+      output_slot <= smo_slot_tag.valid && smo_slot_tag.x >= 11'd2 && smo_slot_tag.x <= next_row_length + 11'd1 && smo_slot_tag.y >= 11'd2;
+      row_end <= smo_slot_tag.x == next_row_length + 11'd1;
+    end
   end
 
   assign row_length = banks[smo_tag.bank].row_length;

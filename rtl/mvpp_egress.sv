@@ -37,11 +37,17 @@ module mvpp_egress
   logic [DEPTH:0]   stage_clk;
 
   // output slot and its tags
-  // the range test is made a cycle ahead from the tag entering the smoothing's last stage
+  // The range test is made a cycle ahead from the tag entering the smoothing's last
+  // stage. It is reset with the slot valid bits, so that a reset of any width, one
+  // cycle included, empties the pipeline.
   assign row_length = banks[smo_slot_tag.bank].row_length;
 
   always_ff @(posedge clk) begin
-    output_slot <= smo_slot_tag.valid && smo_slot_tag.x >= 11'd2 && smo_slot_tag.x <= row_length + 11'd1 && smo_slot_tag.y >= 11'd2;
+    if (reset) begin
+      output_slot <= 1'b0;
+    end else begin
+      output_slot <= smo_slot_tag.valid && smo_slot_tag.x >= 11'd2 && smo_slot_tag.x <= row_length + 11'd1 && smo_slot_tag.y >= 11'd2;
+    end
   end
 
   assign head.dir = smo_tag.dir;

@@ -83,12 +83,15 @@ module mvpp_pm_if (
   assign region_reset = ~region_run;
 
   // acknowledges into pm_clk
+  // They have no reset: in and after pm_rst_n as at every other time, each reports
+  // its vclk register as it was two pm_clk edges earlier, so an acknowledge never
+  // claims clamps or a region reset that the vclk registers do not hold.
   mvpp_sync #(
     .WIDTH(1),
     .RESET_VALUE(1'b1)
   ) u_iso_ack_sync (
     .clk(pm_clk),
-    .reset(pm_reset),
+    .reset(1'b0),
     .d(clamp_enable),
     .q(pm_iso_ack)
   );
@@ -98,7 +101,7 @@ module mvpp_pm_if (
     .RESET_VALUE(1'b0)
   ) u_sw_rst_ack_sync (
     .clk(pm_clk),
-    .reset(pm_reset),
+    .reset(1'b0),
     .d(region_run),
     .q(pm_sw_rst_ack)
   );

@@ -90,8 +90,24 @@ module mvpp_reset_xcheck;
     end
   end
 
+  // The acknowledges have no reset: each is a vclk register passed through two
+  // pm_clk stages, and those registers take the pm_clk request registers, which
+  // are known once pm_rst_n has acted. They are therefore sampled from the second
+  // pm_clk edge after both domains' resets have acted.
+  int   ack_edges = 0;
+  logic ack_ready = 1'b0;
+
+  always @(posedge pm_clk) begin
+    if (pm_acted && vclk_acted) begin
+      ack_edges <= ack_edges + 1;
+      if (ack_edges >= 1)
+        ack_ready <= 1'b1;
+    end
+  end
+
   // control outputs
-  // Each is sampled from the edge at which its own domain's reset has acted.
+  // Each is sampled from the edge at which its own domain's reset has acted, the
+  // acknowledges as above.
   string ports [4] = '{"out_valid", "out_error", "pm_iso_ack", "pm_sw_rst_ack"};
   int unknown [4] = '{0, 0, 0, 0};
   int cycles = 0;
@@ -101,7 +117,7 @@ module mvpp_reset_xcheck;
     logic [3:0] control;
     logic [3:0] acted;
     control = {pm_sw_rst_ack, pm_iso_ack, out_error, out_valid};
-    acted = {pm_acted, pm_acted, vclk_acted, vclk_acted};
+    acted = {ack_ready, ack_ready, vclk_acted, vclk_acted};
     if (vclk_acted)
       cycles++;
     for (int port = 0; port < 4; port++) begin

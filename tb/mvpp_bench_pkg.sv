@@ -154,7 +154,6 @@ package mvpp_bench_pkg;
     longint  pm_edges;
     bit      pm_sync1;
     bit      pm_sync2;
-    bit      pm_reset_history [64];
     realtime pm_edge_time [64];
 
     function void pm_rising();
@@ -167,7 +166,6 @@ package mvpp_bench_pkg;
       reset_now = !pm_sync2;
       pm_sync2 = pm_sync1;
       pm_sync1 = ports.pm_rst_n;
-      pm_reset_history[pm_edges % 64] = reset_now;
       pm_edge_time[pm_edges % 64] = $realtime;
       next_iso = reset_now ? YES : int'(ports.pm_iso);
       next_reset = reset_now ? YES : int'(!ports.pm_sw_rst_n);
@@ -226,20 +224,14 @@ package mvpp_bench_pkg;
       return value;
     endfunction
 
+    // The acknowledges have no pm_clk reset, so in and after pm_rst_n they follow the
+    // clamp enable and the region's run state as at every other time.
     function void check_acknowledges();
       int expected_iso;
       int expected_running;
       if (ack_check && pm_edges > 3) begin
-        if (pm_reset_history[pm_edges % 64]) begin
-          expected_iso = YES;
-          expected_running = NO;
-        end else if (pm_reset_history[(pm_edges - 1) % 64] || pm_reset_history[(pm_edges - 2) % 64]) begin
-          expected_iso = EITHER;
-          expected_running = EITHER;
-        end else begin
-          expected_iso = history_at(1, pm_edge_time[(pm_edges - 1) % 64]);
-          expected_running = history_at(0, pm_edge_time[(pm_edges - 1) % 64]);
-        end
+        expected_iso = history_at(1, pm_edge_time[(pm_edges - 1) % 64]);
+        expected_running = history_at(0, pm_edge_time[(pm_edges - 1) % 64]);
         if (expected_iso != EITHER && int'(ports.pm_iso_ack) != expected_iso)
           fail($sformatf("pm_iso_ack %0d, expected %0d", ports.pm_iso_ack, expected_iso));
         if (expected_running != EITHER && int'(ports.pm_sw_rst_ack) != expected_running)
@@ -610,7 +602,12 @@ package mvpp_bench_pkg;
       end
     endtask
 
+    int frame_index_row_dir;
+    int frame_index_row_y;
+
     task frame_row(int dir, int y, int height);
+      frame_index_row_dir = dir;
+      frame_index_row_y = y;
       row_hook(dir, y, height);
       send_row(dir, y, y == 0, y == height - 1, frame_width, idle_percent);
       row_gap();
@@ -1007,6 +1004,157 @@ package mvpp_bench_pkg;
       send_frame(16);
     endtask
 
+    // one-cycle rst_n pulses in mid-row and pm_rst_n pulses followed at once by game mode
+    task pulse_row(int dir, int y, int height, int stop_x);
+      logic [39:0] beat;
+      wait_ready();
+      for (int x = 0; x <= stop_x; x++) begin
+        beat = garbage();
+        beat[39] = 0;
+        beat[35] = x == 0;
+        beat[29:0] = make_vector(dir, x, y);
+        if (x == 0) begin
+          beat[34:30] = y[4:0];
+          beat[36] = y == height - 1;
+          beat[37] = y == 0;
+          beat[38] = dir[0];
+        end
+        tick(1, beat);
+      end
+      // rst_n is low at exactly one rising edge, the one that takes the last beat
+      ports.rst_n = 0;
+      @(negedge ports.vclk);
+      ports.rst_n = 1;
+      ports.in_valid = 0;
+      last_driven = cycle + 1;
+      // the synchronized reset acts at the next edge, and the new frame starts in the
+      // first cycle after it, which is the first that is accepted
+      idle(1);
+      ready_cycle = 0;
+    endtask
+
+    // a frame in send_frame's order with the forward row first, cut by a one-cycle
+    // rst_n pulse at block stop_x of row stop_y of direction stop_dir
+    task frame_until_pulse(int height, int stop_dir, int stop_y, int stop_x);
+      for (int y = 0; y < 12; y++) begin
+        if (stop_dir == 0 && stop_y == y) begin
+          pulse_row(0, y, height, stop_x);
+          return;
+        end
+        frame_row(0, y, height);
+      end
+      for (int r = 0; r < height; r++) begin
+        if (stop_dir == 1 && stop_y == r) begin
+          pulse_row(1, r, height, stop_x);
+          return;
+        end
+        frame_row(1, r, height);
+        if (r + 12 < height) begin
+          if (stop_dir == 0 && stop_y == r + 12) begin
+            pulse_row(0, r + 12, height, stop_x);
+            return;
+          end
+          frame_row(0, r + 12, height);
+        end
+      end
+    endtask
+
+    // The power manager holds pm_rst_n low for low_cycles pm_clk cycles, then enters
+    // game mode at once: it raises pm_iso at the first edge after the release, lowers
+    // pm_sw_rst_n at the edge that reads pm_iso_ack high, and would switch VDD_SW off at
+    // the edge that reads pm_sw_rst_ack low. Targets set at a rising edge reach the
+    // ports at the next falling edge, and each rising edge reads the acknowledges as
+    // they stood at the falling edge before it.
+    bit pm_sequence_done;
+
+    task pm_reset_then_enter(int low_cycles);
+      bit ack;
+      int waited;
+      // the sequencer's last step is finished, and this sequence replaces it
+      pm_active = 0;
+      @(posedge ports.pm_clk);
+      pm_reset_n_target = 0;
+      repeat (low_cycles) @(posedge ports.pm_clk);
+      pm_reset_n_target = 1;
+      @(posedge ports.pm_clk);
+      iso_target = 1;
+      waited = 0;
+      do begin
+        @(negedge ports.pm_clk);
+        ack = ports.pm_iso_ack === 1'b1;
+        @(posedge ports.pm_clk);
+        waited++;
+      end while (!ack && waited < PM_ACK_TIMEOUT / 20);
+      if (!ack)
+        fault("pm_iso_ack never rose after the pm_clk reset");
+      if (model.clamp_enable != YES)
+        fault($sformatf("pm_iso_ack read high %0d pm_clk edges after pm_rst_n fell, with the clamps open",
+                        waited + low_cycles + 1));
+      domain_reset_n_target = 0;
+      waited = 0;
+      do begin
+        @(negedge ports.pm_clk);
+        ack = ports.pm_sw_rst_ack === 1'b0;
+        @(posedge ports.pm_clk);
+        waited++;
+      end while (!ack && waited < PM_ACK_TIMEOUT / 20);
+      if (!ack)
+        fault("pm_sw_rst_ack never fell after pm_sw_rst_n");
+      // VDD_SW would go off here
+      if (model.clamp_enable != YES)
+        fault("VDD_SW would be switched off with the clamps open");
+      if (running_history[cycle % HISTORY] == YES)
+        fault("VDD_SW would be switched off with the region out of reset");
+      pm_sequence_done = 1;
+    endtask
+
+    task run_reset_pulses();
+      int stops [6][3] = '{'{0, 5, 7}, '{1, 3, 11}, '{0, 14, 2}, '{1, 9, 15}, '{1, 2, 0}, '{0, 15, 13}};
+      int widths [4] = '{256, 320, 384, 512};
+      order_mode = 0;
+      idle_percent = 0;
+      gap_max = 0;
+      settings_percent = 0;
+
+      // one-cycle rst_n pulses in mid-row, W = 16 at full rate, each followed at once
+      // by a new frame; the last frame runs to its end
+      for (int p = 0; p < 6; p++) begin
+        default_profile();
+        new_frame_settings(16);
+        frame_until_pulse(16, stops[p][0], stops[p][1], stops[p][2]);
+      end
+      default_profile();
+      new_frame_settings(16);
+      send_frame(16);
+
+      // pm_rst_n for one to four pm_clk cycles while rows stream with the clamps open,
+      // then game mode at once; the supply is switched on again, and the region leaves
+      // game mode, before the next frame
+      for (int k = 1; k <= 4; k++) begin
+        int delay;
+        default_profile();
+        new_frame_settings(widths[k - 1]);
+        delay = random_range(0, widths[k - 1] / 2);
+        pm_sequence_done = 0;
+        fork
+          begin
+            automatic int low_cycles = k;
+            automatic int wait_cycles = delay;
+            // in the first half of forward row 1 + k
+            while (!(frame_index_row_dir == 1 && frame_index_row_y == 1 + low_cycles))
+              @(posedge ports.vclk);
+            repeat (wait_cycles) @(posedge ports.vclk);
+            pm_reset_then_enter(low_cycles);
+          end
+        join_none
+        send_frame(16);
+        while (!pm_sequence_done)
+          tick(0, '0);
+        queue_leave();
+        pm_settle();
+      end
+    endtask
+
     // protocol errors, each after its own rst_n
     task clean_case();
       vclk_reset(4);
@@ -1279,6 +1427,7 @@ package mvpp_bench_pkg;
         "resets_isolated",
         "resets_off":      run_resets(1);
         "protocol":        run_protocol();
+        "reset_pulses":    run_reset_pulses();
         default:           fault($sformatf("unknown test %s", test));
       endcase
       finish_run();
@@ -1307,7 +1456,6 @@ package mvpp_bench_pkg;
       pm_sync1 = 0;
       pm_sync2 = 0;
       for (int i = 0; i < 64; i++) begin
-        pm_reset_history[i] = 1;
         pm_edge_time[i] = 0;
       end
       iso_target = 1;
@@ -1348,6 +1496,9 @@ package mvpp_bench_pkg;
       settings_percent = 0;
       frame_width = 16;
       release_row = 0;
+      frame_index_row_dir = -1;
+      frame_index_row_y = -1;
+      pm_sequence_done = 0;
       settings_at_reset = '{1920, 4, 256, 4, 4, 64, 32};
       model = new(MEDIAN_CANDIDATES, settings_at_reset);
     endfunction

@@ -36,6 +36,12 @@ expect reset_xcheck "out_error=x first at" \
   "python3 tests/cases/reset_drop.py $out/reset_good/mvpp_rtl.v $out/reset_drop.v \
      && python3 scripts/reset_xcheck.py --netlist $out/reset_drop.v --out $out/reset_bad"
 
+# isolation acknowledge synchronizer fed an unknown value
+expect reset_xcheck_ack "pm_iso_ack=x first at" \
+  "test -f $out/reset_good/mvpp_rtl.v && grep -q '^reset_xcheck: PASS' $out/reset_xcheck.good.log" \
+  "python3 tests/cases/register_unknown.py $out/reset_good/mvpp_rtl.v $out/ack_unknown.v \
+     && python3 scripts/reset_xcheck.py --netlist $out/ack_unknown.v --out $out/ack_bad"
+
 # chain 3 cut in the middle
 expect scan_shift "FAIL 1 of 8 chains" \
   "python3 scripts/scan_shift.py --database $database --chains $chains --out $out/scan_good" \
