@@ -237,10 +237,10 @@ Rows and fields
 ---------------
 
 Rows arrive whole, one direction at a time, in column order, with idle cycles
-allowed between beats. A row is W beats long. Its first beat carries bit 35;
-bits 30 to 38 of that first beat define the row, and the same bits of later
-beats of the row are not read. The row index is checked against the block's own
-row count.
+allowed between beats. A row is W beats long. Its first beat carries bit 35,
+and bits 30 to 38 of that beat define the row. Bits 30 to 34 and 36 to 38 of
+later beats are not read. The row index is checked against the block's own row
+count.
 
 A field is a sequence of rows of one direction, from a row with bit 37 (row 0)
 to a row with bit 36 (row H - 1). Field heights H are multiples of 4 from 16 to
@@ -284,12 +284,12 @@ other settings take effect at the next input row.
 At the first beat of every input row, the block copies the shadow registers and
 the frame's row length into the next of three setting banks, and the row's slots
 carry the bank number through the pipeline. Each unit reads the bank of the slot
-it is working on, so every output row is processed with one set of settings,
-whatever is written while its last outputs are still in the pipeline. The two
-flush rows of a field use the bank of the field's last input row, so a
-configuration beat sent during a field-end flush takes effect at the next input
-row. Three banks are needed because with W = 16 a row's last slot is still in
-the pipeline when the second row after it starts.
+that it is working on. Median row m therefore uses the bank of input row m + 1,
+and output row y is smoothed and checked with that of input row y + 2, whatever
+is written later. The two flush rows of a field use the bank of the field's last
+input row, so a configuration beat sent during a field-end flush takes effect at
+the next input row. Three banks are needed because with W = 16 a row's last slot
+is still in the pipeline when the second row after it starts.
 
 Protocol errors
 ---------------
@@ -307,13 +307,19 @@ P4     vector beat with bit 35 while a row is open                      drops th
 P5     configuration beat to an undefined address, or with data         drops the beat
        outside the register's legal range
 P6     row index differs from the block's row count modulo 32           takes its own count
-P7     first row (bit 37) while a field of that direction is open,      starts the new field
-       or a backward first row while a forward field is open
+P7     first row (bit 37) while a field of that direction is open,      starts the new field. An
+       or a backward first row while a forward field is open            open field of that direction
+                                                                        ends without flush rows, and
+                                                                        an open forward field stays
+                                                                        open.
 P8     first beat of a row of a direction with no open field, without   takes the row as row 0
        bit 37
 P9     last row (bit 36) on a row that leaves the field height not a    ignores bit 36; the field
        multiple of 4 or below 16                                         goes on
-P10    a field row beyond 1,080                                         processes the row
+P10    a row with index 1,080 or more                                   processes rows up to 2,047.
+                                                                        Later rows of the field give
+                                                                        outputs that are not
+                                                                        specified.
 =====  ===============================================================  ==============================
 
 A row is open from its first beat to its W-th beat. ``out_error`` rises at
@@ -428,10 +434,12 @@ reset alone        effect
                    a reset cycle leaves with class 0. Vectors, costs and tags
                    are not affected. Coarse rows refill as stated above, so
                    forward vectors are unchecked until the rows that they
-                   target are valid again. Because the request crosses an
-                   asynchronous boundary, a release within two cycles of the
-                   first block of row 4Y leaves open whether coarse row Y
-                   becomes valid.
+                   target are valid again. Coarse row Y becomes valid after a
+                   release when the first rising edge of ``vclk`` after the
+                   ``pm_clk`` edge that takes the release comes at most 19
+                   cycles after the edge that samples backward input beat
+                   (2, 4Y + 2), the beat that completes output block (0, 4Y).
+                   A later release leaves coarse row Y invalid.
 =================  ==========================================================
 
 Power-manager port
@@ -448,8 +456,8 @@ that value when the row's first output reaches the clamps. An input row that
 produces no output (rows 0 and 1 of a field) changes nothing. The clamps
 therefore switch exactly between two output rows. When no row or flush is open
 at the ingress and no slot is in any stage from the ingress to the egress
-register, the clamp enable takes the synchronized request at once, so an idle
-stream never stalls the power manager.
+register, both included, the clamp enable takes the synchronized request at
+once, so an idle stream never stalls the power manager.
 
 ``pm_iso_ack`` is the clamp enable and ``pm_sw_rst_ack`` is the applied
 ``pm_sw_rst_n`` (1 when the region runs), each passed back through a pm_clk
