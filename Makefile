@@ -16,7 +16,7 @@ FINAL = $(FLOW_RESULTS)/6_final.odb
 SIGNOFF_FINAL = $(SIGNOFF_WORK)/mvpp-final
 
 .PHONY: test validate ci ci-flow early placed signoff signoff-own-checks own-checks power-cycle reset-xcheck scan-shift own-checks-bad-inputs clock-paths \
-        own-checks-bad-layouts drop-map clock-cells
+        own-checks-bad-layouts drop-map clock-cells macro-slack
 
 test: validate
 	taskset -c $(TEST_CPUS) signoff run $(CONFIG) -j $(TEST_THREADS) --only $(TEST_CHECKS) --out $(SIGNOFF_WORK)/test
@@ -112,6 +112,17 @@ CLOCK_PATHS_LAYOUT ?= 6_final
 clock-paths:
 	FLOW_RESULTS=$(FLOW_RESULTS) LAYOUT=$(CLOCK_PATHS_LAYOUT) $(FLOW_MAKE) run \
 	  RUN_SCRIPT=$(CURDIR)/scripts/clock_paths.tcl RUN_LOG_NAME_STEM=clock_paths_$(CLOCK_PATHS_LAYOUT)
+
+# least setup and hold slack of the paths to and from the SRAMs by corner, with
+# the sign-off run's parasitics when they exist (a design aid)
+MACRO_SLACK_LAYOUT ?= 6_final
+macro-slack:
+	spef=$(SIGNOFF_FINAL)/parasitics; \
+	if [ "$(MACRO_SLACK_LAYOUT)" = 6_final ] && [ -f $$spef/SS.spef ] && [ -f $$spef/FF.spef ]; then \
+	  export SPEF_SLOW=$(CURDIR)/$$spef/SS.spef SPEF_FAST=$(CURDIR)/$$spef/FF.spef; \
+	fi; \
+	FLOW_RESULTS=$(FLOW_RESULTS) LAYOUT=$(MACRO_SLACK_LAYOUT) $(FLOW_MAKE) run \
+	  RUN_SCRIPT=$(CURDIR)/scripts/macro_slack.tcl RUN_LOG_NAME_STEM=macro_slack_$(MACRO_SLACK_LAYOUT)
 
 # clock cells of the final database by kind and master (a design aid)
 CLOCK_CELLS_LAYOUT ?= 6_final
