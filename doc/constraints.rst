@@ -61,12 +61,31 @@ functional modes as well.
 Derates
 =======
 
-Cell and net delays are derated by 5%, early 0.95 and late 1.05. The memories
-``fakeram7_256x256`` and ``fakeram_256x64`` have a typical view only, so their
-cell delays are derated by 10% (early 0.90, late 1.10) and their setup checks
-by 10% late. With the typical view's 218 ps clock-to-output and 50 ps setup,
-the macro stages are charged 240 ps and 55 ps, which is why every macro pin is
-registered next to the macro.
+Cell and net delays are derated by 5%, early 0.95 and late 1.05.
+
+The memories ``fakeram7_256x256`` and ``fakeram_256x64`` have a typical view
+only (0.7 V, 25 C), yet they are timed at SS and at FF. Their arcs and checks
+are therefore scaled by the corner ratios of the kit's own cells, taken from the
+first table entry, with the 5% on-chip variation on top. These factors are an
+assumption about the memories, not a corner of theirs, and every slack of a
+path to or from a memory is an estimate until the memories have views at the
+corners.
+
+==========================  ================================================  ======  =======
+memory arc or check         kit ratio                                         derate  charged
+==========================  ================================================  ======  =======
+late clock-to-output        clock-to-output of the sequential cells, SS/TT    1.64    357 ps
+                            1.40 to 1.56 (DFFHQNx1 1.47)
+early clock-to-output       clock-to-output of the sequential cells, FF/TT    0.66    144 ps
+                            0.69 to 0.77 (DFFHQNx1 0.72)
+setup                       flip-flop setup, SS/TT up to 2.01 (DFFHQNx1)      2.11    105 ps
+hold                        flip-flop hold, at most 5.3 ps above TT at FF     1.16    58 ps
+==========================  ================================================  ======  =======
+
+The typical view gives 218 ps clock-to-output and 50 ps setup and hold.
+Every memory pin is registered next to the memory, so these stages hold
+little logic. ``make macro-slack`` gives the least setup and hold slack of the
+paths to and from the memories at each corner.
 
 Port budgets
 ============
@@ -180,7 +199,7 @@ file                     contents
 ``scan_capture.sdc``
 ``scan_shift.sdc``
 ``clocks.sdc``           both clocks and their uncertainty
-``derates.sdc``          on-chip variation and the memories' derate
+``derates.sdc``          on-chip variation and the memories' corner estimate
 ``interfaces.sdc``       drivers, loads and the mean clock arrival, then each interface
 ``ingress.sdc``          ``in_*`` on vclk
 ``egress.sdc``           ``out_*`` on vclk

@@ -416,19 +416,23 @@ reset alone        effect
 =================  ==========================================================
 ``rst_n``          Every vclk register takes its reset value: settings return
                    to their reset values, no row or field is open, the pipeline
-                   is emptied (``out_valid`` low), ``out_error`` is cleared, the
+                   is emptied (``out_valid`` low, also after a reset of one
+                   cycle), ``out_error`` is cleared, the
                    clamps close and the region is held in reset with every
                    coarse row invalid. The isolation and domain-reset requests
                    read as requested until the synchronizers carry the pm_clk
                    registers' values again, so the clamps open only once a low
                    ``pm_iso`` has been sampled after the reset. The source must
                    start a new frame.
-``pm_rst_n``       The pm_clk registers request isolation and the domain reset,
-                   and ``pm_iso_ack`` and ``pm_sw_rst_ack`` read 1 and 0. The
-                   vclk domain applies both requests as below: the region is
+``pm_rst_n``       The pm_clk registers request isolation and the domain reset.
+                   The vclk domain applies both requests as below: the region is
                    reset, its coarse rows become invalid, and isolation is taken
                    at the next row start or at once when the block is empty.
-                   After the reset the pm_clk registers sample the ports again.
+                   The acknowledges are not reset and keep reporting the vclk
+                   registers, so ``pm_iso_ack`` reads 1 only once the clamps
+                   are closed and ``pm_sw_rst_ack`` reads 0 only while the
+                   region is held in reset. After the reset the pm_clk
+                   registers sample the ports again.
 ``pm_sw_rst_n``    The region is held in reset while the synchronized request
                    is low. Every slot that is in the consistency stages during
                    a reset cycle leaves with class 0. Vectors, costs and tags
@@ -461,8 +465,9 @@ once, so an idle stream never stalls the power manager.
 
 ``pm_iso_ack`` is the clamp enable and ``pm_sw_rst_ack`` is the applied
 ``pm_sw_rst_n`` (1 when the region runs), each passed back through a pm_clk
-synchronizer. ``pm_sw_rst_ack`` also reads 0 while ``rst_n`` holds the region
-in reset.
+synchronizer without a reset. Each therefore shows its vclk register as it was
+at the pm_clk edge before last, at all times. ``pm_sw_rst_ack`` also reads 0
+while ``rst_n`` holds the region in reset.
 
 The power manager must keep a four-phase handshake on each request: after it
 changes ``pm_iso`` or ``pm_sw_rst_n`` it waits until the matching
@@ -768,18 +773,17 @@ floorplan database of run 21). M8 and M9 carry no signals.
 RTL freeze
 ==========
 
-The RTL is frozen at the version whose fill accumulators clear on the
-region's reset (commit 7c81edc). Any later change to it needs a reason from a
-report, a review or a failing test.
+The RTL is frozen at commit fb4674d (release 1.5). Any later change to it
+needs a reason from a report, a review or a failing test.
 
 The outline follows from the final database of run 12 (RTL 77aab9b), which
 holds 12,400 um2 of standard cells other than fill and decap, 52.2% of the
 23,760 um2 that the current core leaves free of macros. At 53% the cells need
 23,396 um2 free of macros. With the macros' 26,558 um2 and the core's width
 kept at 4,158 sites, the core becomes 224.532 x 222.480 um (824 rows) inside a
-die of 228.852 x 226.800 um. The frozen RTL synthesizes to 75,567 cells and
-10,363 um2 with the flow's settings, 1% less than the 10,469 um2 of run 12's
-netlist, so the new outline keeps that margin. The next pass from synthesis
+die of 228.852 x 226.800 um. The frozen RTL synthesizes to 76,076 cells and
+10,436 um2 with the flow's settings, 0.3% less than the 10,469 um2 of run 12's
+netlist, so the outline keeps that margin. The next pass from synthesis
 takes this outline. The fence, the bump grid and the supply feed points move
 with it.
 
@@ -796,14 +800,14 @@ the synthesized netlist (flow settings of commit a8ea6e5 and later).
 ==================  ==========  ==========  ===========  ==========
 unit                cells       flops       area (um2)   macros
 ==================  ==========  ==========  ===========  ==========
-u_median            24,983      3,335       3,477        0
-u_smooth            20,845      2,450       2,741        0
+u_median            24,768      3,335       3,458        0
+u_smooth            21,505      2,450       2,828        0
 line buffers (4)    20,867      5,684       2,926        8
-u_consistency       5,867       1,295       818          6
+u_consistency       5,923       1,295       822          6
 u_ingress           2,027       387         252          0
-u_egress            786         288         119          0
+u_egress            794         288         121          0
 other               192         16          29           0
-mvpp                75,567      13,455      10,363       14
+mvpp                76,076      13,455      10,436       14
 ==================  ==========  ==========  ===========  ==========
 
 Scan, the clock tree and timing repair add to this count in layout. The
@@ -830,8 +834,9 @@ smoothing weight sum              9 x 256                                       
 smoothing numerator               2,304 x 1,024                                           23 bits
 logic per stage                   841.7 ps less 25 ps uncertainty, 5% derate,             about 650 ps
                                   clock-to-output and setup
-macro stage                       218 ps clock-to-output and 50 ps setup, both            registered at
-                                  derated 10%                                             the pins
+macro stage                       218 ps clock-to-output and 50 ps setup of the typical   registered at
+                                  view, charged 357 ps and 105 ps at SS (Derates in the    the pins
+                                  constraints description)
 latency                           30 stages against a limit of 30                         0 cycles
 crossing bound                    800 ps against the limit of 840 ps                      40 ps
 static IR drop                    3% at 1.25 times the workload's power                   2.4% at the

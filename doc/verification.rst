@@ -105,11 +105,15 @@ signal                     check
 latency                    30 cycles for every output
 ``out_error``              low until the first protocol error, high from 2 cycles after the
                            offending beat, cleared by ``rst_n``
-``pm_iso_ack``             the clamp enable of the previous ``pm_clk`` edge, 1 in ``pm_clk``
-                           reset
-``pm_sw_rst_ack``          the applied domain run of the previous ``pm_clk`` edge, 0 in
-                           ``pm_clk`` reset and in ``rst_n``
+``pm_iso_ack``             the clamp enable of the previous ``pm_clk`` edge, in and after
+                           ``pm_clk`` reset as well
+``pm_sw_rst_ack``          the applied domain run of the previous ``pm_clk`` edge, which is 0 in
+                           ``rst_n``
 handshake steps            each acknowledge arrives within 6,000 ``vclk`` cycles of its request
+power-down                 when the power manager lowers ``pm_sw_rst_n`` on a high
+                           ``pm_iso_ack``, and when it would switch VDD_SW off on a low
+                           ``pm_sw_rst_ack``, the model's clamps are closed and its region is
+                           held in reset
 =========================  =====================================================================
 
 A run ends with ``BENCH PASS`` when no check failed, and otherwise with the
@@ -194,18 +198,32 @@ run                        coverage
 ``test=protocol``          P1 to P10, each after its own ``rst_n``, with the stated behaviour
                            checked through the outputs. P10 uses a backward field of 1,084 rows
                            at row length 16.
+``test=reset_pulses``      Resets of minimum width. Six one-cycle ``rst_n`` pulses in mid-row at
+                           row length 16 and full rate, in backward and forward rows, each
+                           followed by a new frame from the first accepted cycle, so that a
+                           slot left behind by the reset shows as an unexpected output. Then
+                           four frames at row lengths 256 to 512 with no idle cycles and the
+                           clamps open, in each of which ``pm_rst_n`` is held low for 1 to 4
+                           ``pm_clk`` cycles in forward row 2 to 5, and the power manager
+                           enters game mode at once: ``pm_iso`` at the first edge after the
+                           release, ``pm_sw_rst_n`` at the edge that reads ``pm_iso_ack``
+                           high, and VDD_SW off at the edge that reads ``pm_sw_rst_ack`` low.
 =========================  ======================================================================
 
 Each run also checks the acknowledges and the class of every forward output, so
 the isolation cases are covered by ``short_off``, ``game_mode``,
-``resets_isolated``, ``resets_off`` and the ``pm_rst_n`` steps of ``resets``.
+``resets_isolated``, ``resets_off``, ``reset_pulses`` and the ``pm_rst_n`` steps
+of ``resets``. The sign-off bench takes twelve runs at most, so both reset
+cases of ``reset_pulses`` share one run.
 
 Faulty designs
 --------------
 
-Each case of the second design review was checked once against a copy of the
-RTL with the fault put back, built outside the repository. The runs named
-below fail on it and pass on the RTL.
+Each case of the second design review (S1 to S6) was checked once against a
+copy of the RTL with the fault put back, built outside the repository. The
+reset faults F1 and F2 were checked on copies of the RTL of 7824800 with the
+other one mended, so that each shows alone. The runs named below fail on the
+copy and pass on the RTL.
 
 =====  =========================================================  =================  ==============================================
 case   fault in the copy                                          run                first failure
@@ -219,6 +237,10 @@ S5     the bank of the field's last row reloaded from the         ``settings``  
        shadow registers at the second flush row                                      row 14
 S6     two setting banks instead of three                         ``settings``       cycle 615: class 2 instead of 3 in forward
                                                                                      output row 0
+F1     egress and consistency ``output_slot`` without a reset     ``reset_pulses``   cycle 355: unexpected output, row 30 of a
+                                                                                     field of 16 rows
+F2     acknowledge synchronizers reset by ``pm_rst_n`` to 1 and   ``reset_pulses``   cycle 7,155: ``pm_iso_ack 1, expected 0``
+       0                                                          ``resets``         cycle 2,357: ``pm_iso_ack 1, expected 0``
 =====  =========================================================  =================  ==============================================
 
 Not covered here: other values of ``MEDIAN_CANDIDATES``, the scan modes, and
@@ -228,10 +250,10 @@ power-cycle simulation of the netlist covers.
 Results
 =======
 
-The figures below come from ``signoff run`` on commit d345077 (RTL at a
-latency of 30 cycles, five median candidates), with ``--only bench,mutants``,
-``--only mutants --seed 2`` and ``--only coverage``. All eleven runs pass, and
-together they simulate for 4.9 s.
+The figures below come from ``signoff run`` on commit fb4674d (the RTL of
+release 1.5, a latency of 30 cycles, five median candidates), with
+``--only lock,design,bench,coverage,mutants``. All twelve runs pass, and
+together they simulate for 6.3 s.
 
 =====================  =========  =======  ================================
 run                    outputs    cycles   forward classes 0 / 1 / 2 / 3
@@ -247,13 +269,15 @@ run                    outputs    cycles   forward classes 0 / 1 / 2 / 3
 ``resets_isolated``    4,264      6,039    2,080 / 0 / 0 / 0
 ``resets_off``         4,264      6,028    2,080 / 0 / 0 / 0
 ``protocol``           23,879     30,483   1,509 / 100 / 268 / 802
+``reset_pulses``       48,797     56,208   20,969 / 85 / 1,119 / 1,769
 =====================  =========  =======  ================================
 
 The workload gives ``FIGURE row_period_cycles 7688`` against the bound of
 8,800, and every run gives ``FIGURE latency_cycles 30``. In the workload the
 unchecked forward vectors are those whose target leaves the 16-row field, at
 its top and bottom rows and its left edge. ``resets`` accepts class 0 for 4
-outputs, where the domain reset crosses into ``vclk`` next to their slots.
+outputs and ``reset_pulses`` for 32, where a power-manager request crosses into
+``vclk`` next to their slots.
 
 Mutants
 -------
@@ -264,10 +288,13 @@ draw           commit    all          control      survivors
 default        d345077   28 of 30     19 of 20     7, 27, 107
 ``--seed 2``   d345077   29 of 30     17 of 20     8, 90, 91, 106
 default        77aab9b   29 of 30     19 of 20     7, 107
+default        fb4674d   29 of 30     19 of 20     7, 108
 =============  ========  ===========  ===========  ==========================
 
-The last row is the RTL after the timing changes of the placement runs
-(``--only mutants,coverage``, 431 s on three cores), with the same draw. Every
+The third row is the RTL after the timing changes of the placement runs
+(``--only mutants,coverage``, 431 s on three cores), with the same draw. The
+last is the RTL of release 1.5 with its twelve runs (273 s on seven cores), in
+which the added resets renumber survivor 107 as 108. Every
 draw passes its bars (26 of 30 and 14 of 20). The survivors below change
 no output of the RTL, so no run can catch them. The sign-off proof did not
 settle them within its time limit.
@@ -307,8 +334,8 @@ buffer to word 255 at slot 0, no longer exists in the RTL at a latency of 30.
 Coverage
 --------
 
-At 77aab9b all runs together reach 100% of the RTL's lines (528 of 528) and
-98.9% of its branches (186 of 188). The two arms not reached are the ``else``
+At fb4674d all runs together reach 100% of the RTL's lines (538 of 538) and
+99.0% of its branches (191 of 193). The two arms not reached are the ``else``
 of the window registers' own enable in ``mvpp_median`` (line 127) and
 ``mvpp_smooth`` (line 106). The window clocks are gated by the same enable, so the registers see no
 edge without it. The arm is reached only with the gates forced open by
@@ -360,7 +387,11 @@ Both clocks run from time 0, and both resets start low. A domain's reset has
 acted at the third rising edge of its clock with its reset port low, two edges
 for the synchronizer and one for the registers behind it. From that edge on,
 each control output of the domain is sampled at every falling edge of ``vclk``
-until the run ends, and a single X or Z sample fails the check. Once both
+until the run ends, and a single X or Z sample fails the check. The
+acknowledges have no reset. They carry the clamp enable and the region's run
+state, which take the pm_clk requests, through two pm_clk stages, so they are
+sampled from the second rising edge of ``pm_clk`` after both resets have
+acted. Once both
 resets are released, three backward rows of 1,920 beats (the reset row length)
 follow at the minimum gap. Rows 0 and 1 read line-buffer words that were never
 written, and output row 0 leaves while row 2 arrives. Every beat carries the
@@ -391,6 +422,18 @@ on that copy:
    reset_xcheck: pm_first: out_error=x first at 2526 ps
    pm_first         6211     1920              0           6211              0              0
    reset_xcheck: FAIL 12257 unknown samples of control outputs after reset
+
+``tests/cases/register_unknown.py`` makes the first stage of the isolation
+acknowledge's synchronizer (``u_pm_if.u_iso_ack_sync.meta``) load an unknown
+value at every edge, and the check fails on that copy at its first sample:
+
+.. code-block:: text
+
+   reset_xcheck: vclk_first: pm_iso_ack=x first at 94304 ps
+   vclk_first       6046     1920              0              0           5937              0
+   reset_xcheck: pm_first: pm_iso_ack=x first at 94304 ps
+   pm_first         6211     1920              0              0           6102              0
+   reset_xcheck: FAIL 12039 unknown samples of control outputs after reset
 
 Scan shift
 ----------
@@ -554,8 +597,8 @@ registers only, so these figures are reported and not judged here. The
 specification clocks the SRAMs ahead of their registers (section Clock tree),
 so each SRAM clock pin must arrive no later than the registers' mean and at
 most 100 ps ahead of it, at both corners. The lower bound leaves the read
-paths more than 90 ps of hold at the SRAM's 218 ps clock-to-output, derated
-by 10%.
+paths more than 40 ps of hold at the SRAM's 218 ps clock-to-output, which is
+charged 144 ps early (constraints description, Derates).
 
 =======  ======  ================  ========  ========  ========  ========
 clock    corner  sinks             least     mean      greatest  spread

@@ -11,8 +11,8 @@ set fanout_limit 64
 # The SRAMs are clocked ahead of their registers, so that their inputs meet
 # the 50 ps hold of their views without buffers. Each SRAM clock pin must
 # arrive no later than the registers' mean and at most 100 ps ahead of it,
-# which leaves the read paths more than 90 ps of hold at the SRAM's 218 ps
-# clock-to-output, derated by 10%.
+# which leaves the read paths more than 40 ps of hold at the SRAM's 218 ps
+# clock-to-output, charged 144 ps early.
 set macro_ahead_ps 100.0
 
 # budgets at the slow corner as shares of the period (specification, section
