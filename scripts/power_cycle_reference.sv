@@ -44,16 +44,8 @@ package mvpp_power_cycle_pkg;
       int expected_iso;
       int expected_running;
       if (ack_check && pm_edges > 3) begin
-        if (pm_reset_history[pm_edges % 64]) begin
-          expected_iso = YES;
-          expected_running = NO;
-        end else if (pm_reset_history[(pm_edges - 1) % 64] || pm_reset_history[(pm_edges - 2) % 64]) begin
-          expected_iso = EITHER;
-          expected_running = EITHER;
-        end else begin
-          expected_iso = history_at(1, pm_edge_time[(pm_edges - 1) % 64]);
-          expected_running = history_at(0, pm_edge_time[(pm_edges - 1) % 64]);
-        end
+        expected_iso = history_at(1, pm_edge_time[(pm_edges - 1) % 64]);
+        expected_running = history_at(0, pm_edge_time[(pm_edges - 1) % 64]);
         $fdisplay(record, "A %0t %s %s", $time, flag(expected_iso), flag(expected_running));
       end
       super.check_acknowledges();
