@@ -242,3 +242,23 @@ failed: the UPF check on a clamp that does not exist (and the crossing it
 left unclamped), the LEF check on ``in_valid`` moved by 1 um, and the port
 check on an ingress arc 600 ps longer (-334.4 ps at ``in_valid``). The
 func_off SDC was not read on ``mvpp.v`` again.
+
+Run 36
+======
+
+``make handoff HANDOFF_CPUS=0-7 HANDOFF_JOBS=6`` rebuilt every view from
+run 36's final database (release 1.5) with the extraction of its sign-off
+run in 6.7 minutes, beside the release run, and every check passed: LEF
+228.852 x 226.800 um, 110 signal pins equal to the database, 11, 2 and 12
+bump ports; UPF 6,098 and 10,675 instances on ``VDD_SW``, all in the fence,
+three clamps, no unclamped crossing; the ports of all eight models, worst
+setup slack 93.1 ps (``out_data[39]``, SS) and worst hold slack 14.7 ps
+(``pm_rst_n``, FF); no port on a typical-only SRAM path; ``mvpp.v`` equal
+to ``6_final.v``. The models' clock-tree paths for a rising vclk edge are
+193.6 to 283.7 ps at SS (registers' mean 262.5 ps) and 141.3 to 209.8 ps at
+FF (188.2 ps); for pm_clk 38.2 to 39.1 ps (38.6 ps) and 26.1 to 26.6 ps
+(26.4 ps). The pin table of the integration notes, generated again from
+these views, has new pin positions, and the bump table is unchanged.
+``make handoff-bad-inputs`` was not run on these views; the checks are
+those of run 35, where each failed on its damaged copy. The func_off SDC
+was not read on ``mvpp.v`` again.

@@ -92,6 +92,14 @@ rtl-timing-5  rtl-timing  detailed place    224.5 x 224.1   -20.2       -0.06   
 29            main        GDS, sign-off     224.5 x 222.5   +15.0       0.0 (ECO)   -0.5       0           0          not read     clean checkout of 0c1a465;
                           FAIL (hold                        (ECO)                                                                  see record
                           -0.46 ps)
+36            main        GDS, sign-off     224.5 x 222.5   +5.5        0.0         +3.3       0           0          12,283       clean checkout of 91a9b67: RTL
+                          PASS, own checks                                                                                         fb4674d (reset faults mended),
+                          PASS, release                                                                                            SRAM derates from the kit's
+                                                                                                                                   ratios; release 1.5; see
+                                                                                                                                   release_1_5.rst
+d1            base        clock tree        224.5 x 222.5   not read    not read    not read   not routed  not run    not read     the new RTL to the tree step,
+                          (probe)                                                                                                  SRAM paths read at three sets of
+                                                                                                                                   derates; see release_1_5.rst
 35            main        GDS, sign-off     224.5 x 222.5   +10.2       0.0         +5.0       0           0          12,096       clean checkout of 9e0120b: dont-use
                           PASS, own checks                                                                                         cells first in every resizing step;
                           PASS (Vt check                                                                                           release v1.4; see dont_use.rst
@@ -251,6 +259,10 @@ Records:
   SLVT cells came from and the fix; run 35, the release 1.4 build, with its
   stage times, sign-off, own checks, release run and worst paths
   (``run35_worst_paths.txt``).
+- ``release_1_5.rst``: the two reset faults of release 1.4 and their runs in
+  the testbench; probe d1, the SRAM paths under the kit's corner ratios;
+  run 36, the release 1.5 build, with its stage times, sign-off, SRAM path
+  slacks, own checks and worst paths (``run36_worst_paths.txt``).
 - ``eco_route.rst``: runs 14 to 17, the router's patches that the fill
   stage's extraction dropped, and the routed ECO's detailed routes.
 - ``rtl_timing.rst``: runs rtl-timing-1 to rtl-timing-5, the RTL changes that the placed
@@ -273,6 +285,17 @@ with the RTL of 48f0a44 and f94add0.
 Releases
 ========
 
+- Version 1.5: run 36, a clean checkout of 91a9b67 (RTL fb4674d) built by
+  ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder in 231
+  minutes, ``release_1_5.rst``. The RTL mends two faults at reset: a
+  one-cycle ``rst_n`` no longer leaves a stray output word, and the
+  acknowledges no longer report a safe power-down after ``pm_rst_n`` while
+  the clamps are open. The SRAMs are timed with derates from the kit's
+  corner ratios (late 1.64, early 0.66, setup 2.11, hold 1.16). Its
+  sign-off run gave SIGNOFF PASS with 27 checks (setup +5.5 ps, hold +3.3
+  ps, ``power_mw`` 169.75 mW, ``clock_power_mw`` 18.58 mW); every own check
+  passed, the power-cycle proof once its reference bench was corrected
+  (3513761).
 - Version 1.4 (tag ``v1.4``): run 35, a clean checkout of 9e0120b built
   by ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder in
   149 minutes, ``dont_use.rst``. Its whole sign-off run (28 checks, the
