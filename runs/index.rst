@@ -285,7 +285,7 @@ with the RTL of 48f0a44 and f94add0.
 Releases
 ========
 
-- Version 1.5: run 36, a clean checkout of 91a9b67 (RTL fb4674d) built by
+- Version 1.5 (tag ``v1.5``): run 36, a clean checkout of 91a9b67 (RTL fb4674d) built by
   ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder in 231
   minutes, ``release_1_5.rst``. The RTL mends two faults at reset: a
   one-cycle ``rst_n`` no longer leaves a stray output word, and the
@@ -295,7 +295,8 @@ Releases
   sign-off run gave SIGNOFF PASS with 27 checks (setup +5.5 ps, hold +3.3
   ps, ``power_mw`` 169.75 mW, ``clock_power_mw`` 18.58 mW); every own check
   passed, the power-cycle proof once its reference bench was corrected
-  (3513761).
+  (3513761). Its release run (29 checks, the lock and the record compared)
+  gave SIGNOFF PASS.
 - Version 1.4 (tag ``v1.4``): run 35, a clean checkout of 9e0120b built
   by ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder in
   149 minutes, ``dont_use.rst``. Its whole sign-off run (28 checks, the

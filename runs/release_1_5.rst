@@ -197,3 +197,9 @@ Own checks, as ``make signoff`` ran them on the final database:
 The pads of the routed balance raise the clock cells from 1,724 to 2,193
 and the clock power from 16.76 to 18.58 mW, still below version 1.3's 19.4
 mW. The worst clock slew, 57.4 ps, is 2.6 ps under its limit.
+
+Release run: ``signoff run signoff/mvpp.toml --release -j 7`` from the main
+checkout (with the locked limits beside it, and run 36's record in
+``runs/signoff.csv``) on run 36's results, cores 8 to 14, 53.3 minutes:
+**SIGNOFF PASS**, 29 checks passed, the lock (3 of 3) and the record (18 of
+18) among them; not applicable: frozen, antenna, rebuilt, levels and faults.

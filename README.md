@@ -18,14 +18,15 @@ median, smoothing and egress logic in the bands between them.
 
 ## Status
 
-Version 1.5 is the signed-off release. Its figures come from run 36, a clean
+Version 1.5 (tag `v1.5`) is the signed-off release. Its figures come from run 36, a clean
 checkout of 91a9b67 (RTL fb4674d, frozen) built with an empty build folder
 by `make signoff SIGNOFF_ARGS=--record` (GDS after 172 minutes on eight
 cores, the sign-off run after 54 more). The sign-off run gave SIGNOFF PASS.
 Every own check passed but the power-cycle proof, whose reference bench
 could not be built after the testbench change of fb4674d; corrected in
 3513761, it passed on the same database. The release run on the same
-database is in `runs/release_1_5.rst`. `signoff/pending` holds no row. The history of runs
+database (`signoff run --release`) also gave SIGNOFF PASS, 29 checks.
+Version 1.5 carries the tag `v1.5`. `signoff/pending` holds no row. The history of runs
 and releases is in `runs/index.rst`.
 
 Paths to and from the fourteen SRAMs are timed on their typical-only views,
@@ -61,7 +62,7 @@ database, from its sign-off run and the own checks of its `make signoff`.
 | power-cycle proof | four-state netlist simulation across a VDD_SW cut | passes on the final netlist: nothing unknown past the clamps, every output as the model gives it | `scripts/power_cycle.py` |
 | power | reported; release 1.4 below 171.4 mW, of which clock below 19.4 mW | 169.7 mW on the workload, of which clock 18.6 mW (2,193 clock cells, 430.8 um2) and SRAMs 106.7 mW from their views | sign-off, `scripts/check_vt_share.tcl` |
 | sign-off | SIGNOFF PASS in every mode | SIGNOFF PASS, 27 checks (lock not applicable in the build's clone, which has no locked limits beside it); the record of the main figures was written (`--record`), not compared | sign-off |
-| release | `signoff run --release` | SIGNOFF PASS, 29 checks, the record of the main figures among them (18 of 18), 21.5 minutes on 8 threads (tag `v1.4`) | release run |
+| release | `signoff run --release` | SIGNOFF PASS, 29 checks, the lock and the record of the main figures among them (18 of 18), 53.3 minutes on 7 threads (tag `v1.5`) | release run |
 
 ## Closed and open
 
