@@ -316,10 +316,12 @@ P8     first beat of a row of a direction with no open field, without   takes th
        bit 37
 P9     last row (bit 36) on a row that leaves the field height not a    ignores bit 36; the field
        multiple of 4 or below 16                                         goes on
-P10    a row with index 1,080 or more                                   processes rows up to 2,047.
-                                                                        Later rows of the field give
-                                                                        outputs that are not
-                                                                        specified.
+P10    a row with index 1,080 or more                                   processes rows up to 2,047,
+                                                                        but forward rows sent after
+                                                                        backward row 2,050 are
+                                                                        unchecked. Later rows of the
+                                                                        field give outputs that are
+                                                                        not specified.
 =====  ===============================================================  ==============================
 
 A row is open from its first beat to its W-th beat. ``out_error`` rises at
